@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_128x64.v : behavioural model of the 128 x 64 single-port macro
+// ============================================================================
+
+// Own model: the kit's view either is an empty stub or ORs writes into the
+// stored word.  A read registers the addressed word; other cycles hold rd_out.
+
+module fakeram7_128x64 (
+  input  wire          clk,
+  input  wire          ce_in,
+  input  wire          we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
