@@ -11,7 +11,8 @@ address or resource, the outcome is stated, or the order is stated to be free.
 ==================
 
 The top level has four interfaces and two clocks.  Every port listed below is
-a scalar or a packed vector, and every output is driven from a register.
+a scalar or a packed vector, and every output except ``scan_out`` is driven
+from a register.
 
 .. table:: Top-level ports
 
@@ -108,14 +109,16 @@ result is found as follows.
    with that node's build row id.  If no node matches, the result is a miss.
 
 A probe whose bucket has never been written since reset, or whose directory
-word breaks the rule on the mid-chain pointer, has an undefined result (but
-still exactly one result beat).
+word breaks the rule on the mid-chain pointer, has an undefined hit and build
+row id, but still exactly one result beat with its own probe row id.
 
 2.3 Load barrier
 ----------------
 
 A load beat that follows one or more probes is held (``s_probe_tready`` = 0)
-until the result of every earlier probe has left on the result stream.
+until every earlier probe has retired from the reorder buffer.  Its result
+may still wait in the result output register, so the barrier can open before
+that result has left on the result stream.
 Probes accepted before a load beat therefore see the old table, and probes
 accepted after it see the new one.  Consecutive load beats and the probes
 that follow a load beat are not held by the barrier.
@@ -231,10 +234,13 @@ covers the synchroniser of the other domain as well as its own.
                  ends of every register crossing                    tables, counters
    ============  =================================================  ===============================
 
-Window after the pin falls: ``s_probe_tready`` and ``m_result_tvalid`` are 0
-from the third rising edge of ``core_clk`` after ``core_rst_n`` falls.  A
-transfer in the two cycles before is discarded by the reset.  ``reg_ack`` is
-0 from the third rising edge of ``cfg_clk`` after either reset pin falls.
+The edges below are counted from the first rising edge at which the reset
+pin is sampled low.  ``s_probe_tready`` and ``m_result_tvalid`` are 0 after
+the third rising edge of ``core_clk`` once ``core_rst_n`` falls, and
+``s_probe_tready`` is 0 after the third rising edge of ``core_clk`` once
+``cfg_rst_n`` falls.  A transfer in the cycles before is discarded by a core
+reset, and kept by a cfg reset.  ``reg_ack`` is 0 after the third rising edge
+of ``cfg_clk`` once either reset pin falls.
 
 After ``core_rst_n`` rises, the reorder buffer is cleared in 128 cycles and the
 register values are copied to the core domain; only then does
@@ -308,6 +314,7 @@ register at the pin: inputs are captured and outputs are launched by flops on
    sts_offer_entry       out    1      a ready-slot entry can be donated
    sts_offer_split       out    1      a chain can be split
    sts_idle              out    1      the lane asks for work
+   sts_node_reads        out    3      node reads issued in the previous cycle, 0 to 4
    ctl_enable            in     1      lane enable
    ctl_queue_threshold   in     8      queue steal threshold
    ctl_chain_threshold   in     11     chain steal threshold
@@ -371,7 +378,10 @@ the next cycle launches either a donation or a no-work reply.
 The top registers the donation or reply in its crossbar and delivers it to
 the thief in the next cycle.  Without contention a steal completes, with the
 thief's first node read, six cycles after the thief's ``stl_req`` flop is set;
-the bound is eight cycles.
+the bound is eight cycles.  The bound applies to every steal that is
+answered by a donation.  A no-work reply (another thief took the victim, or
+the victim's offer was used up by its own walkers between status and grant)
+is not a violation, and the thief may ask again.
 
 .. table:: Steal timing without contention
 
