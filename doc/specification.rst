@@ -440,9 +440,9 @@ register to the pin.
 -----------------
 
 Inside the lane, at most 25% of the period (312 ps) lies on each side of a
-port flop.  The lane's SDC sets an input and output delay of 938 ps on all
-signal ports, and the top keeps 1250 - 312 - 40 = 898 ps for the wire and
-logic between a lane pin and a top register.  Flat timing across both levels
+port flop.  The lane's SDC sets an input and output delay of
+0.75 x 1250 - 40 = 897.5 ps on all signal ports, which is the 898 ps that
+the top keeps for the wire and logic between a lane pin and a top register.  Flat timing across both levels
 is checked by the project's own script (section 14.4).
 
 10. Power

@@ -2,7 +2,7 @@
 // jpb_clock_gate.sv : integrated clock gate wrapper
 // ============================================================================
 
-// Synthesis replaces this module with the kit's ICG cell (flow/synth_map_icg.v).
+// Synthesis replaces this module with the kit's ICG cell (flow/synth/map_icg.v).
 // The caller opens the gate during its domain's reset by passing enable or reset.
 
 module jpb_clock_gate (

@@ -1,0 +1,22 @@
+// ============================================================================
+// map_icg.v : clock gate wrapper onto the kit's ICG cell
+// ============================================================================
+
+// LVT, because flops and clock cells stay off SLVT and LVT is the faster of
+// the two that remain.
+
+module jpb_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

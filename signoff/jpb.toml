@@ -1,0 +1,110 @@
+# Top level (jpb): implementation files, modes and lists
+
+include = "signoff/jpb.limits.toml"
+design  = "designs/jpb.json"
+
+[files]
+synth = "build/jpb/synth.v"
+odb   = "build/jpb/final.odb"
+gds   = "build/jpb/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/jpb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jpb.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The scan chains share the budgets of the edge they leave from in
+# functional mode, and every port keeps its functional budget in shift.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.560]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name      = "s_probe_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name      = "m_result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "jpb_lane"
+lef  = "build/jpb_lane/jpb_lane.lef"
+gds  = "build/jpb_lane/final.gds"
+lib  = { slow = "build/jpb_lane/jpb_lane_slow.lib", fast = "build/jpb_lane/jpb_lane_fast.lib" }
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops before global placement and stitched after it; the RTL ties the top's scan_out bits low"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins, each into a two-flop synchroniser in both clock domains; the first stages stay out of the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cfg.request_toggle", "u_reg_core.ack_toggle"]
+reason = "request and acknowledge toggles of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cfg.lane_enable", "u_reg_cfg.queue_threshold", "u_reg_cfg.chain_threshold", "u_reg_cfg.addr_q", "u_reg_core.snapshot"]
+reason = "register values, read address and read snapshot, held until the far side has taken them on its synchronised toggle"
