@@ -9,29 +9,107 @@
     "rtl/common/jpb_sram_dir.sv",
     "rtl/common/jpb_sram_node.sv",
     "rtl/common/jpb_sram_rob.sv",
+    "rtl/lane/jpb_lane_arbiter.sv",
+    "rtl/lane/jpb_lane_queue.sv",
+    "rtl/lane/jpb_lane_hash.sv",
+    "rtl/lane/jpb_lane_directory.sv",
+    "rtl/lane/jpb_lane_ready_slot.sv",
+    "rtl/lane/jpb_lane_walker.sv",
+    "rtl/lane/jpb_lane_node_banks.sv",
+    "rtl/lane/jpb_lane_steal.sv",
+    "rtl/lane/jpb_lane_result.sv",
     "rtl/lane/jpb_lane.sv",
+    "rtl/top/jpb_dispatch.sv",
+    "rtl/top/jpb_dispatch_stage.sv",
+    "rtl/top/jpb_egress.sv",
+    "rtl/top/jpb_fifo.sv",
+    "rtl/top/jpb_ingress.sv",
+    "rtl/top/jpb_reg_cfg.sv",
+    "rtl/top/jpb_reg_core.sv",
+    "rtl/top/jpb_result_fifo.sv",
+    "rtl/top/jpb_result_stage.sv",
+    "rtl/top/jpb_rob.sv",
+    "rtl/top/jpb_rob_write.sv",
+    "rtl/top/jpb_steal_arbiter.sv",
+    "rtl/top/jpb_steal_crossbar.sv",
     "rtl/top/jpb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jpb_tb",
-    "files": ["tb/macros/fakeram7_128x64.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v", "tb/jpb_tb.sv"],
+    "files": [
+      "tb/macros/fakeram7_128x64.v",
+      "tb/macros/fakeram7_256x32.v",
+      "tb/macros/fakeram_256x64.v",
+      "tb/macros/fakeregfile_128x64.v",
+      "tb/jpb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=split",
+      "+test=steal_queue",
+      "+test=rob_conflict",
+      "+test=reload",
+      "+test=tag_wrap",
+      "+test=lanes",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jpb_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "jpb_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/jpb/config.mk", "sdc": ["constraints/jpb.func.sdc"]},
-  "goal": {"figure": "bench_probes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/jpb/config.mk",
+    "sdc": [
+      "constraints/jpb.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_probes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
