@@ -115,10 +115,11 @@ row id, but still exactly one result beat with its own probe row id.
 2.3 Load barrier
 ----------------
 
-A load beat that follows one or more probes is held (``s_probe_tready`` = 0)
-until every earlier probe has retired from the reorder buffer.  Its result
-may still wait in the result output register, so the barrier can open before
-that result has left on the result stream.
+The first load beat that follows one or more probes is accepted and held
+inside the block, because ``s_probe_tready`` is registered and the beat's
+kind is seen only once it is taken.  From the next cycle ``s_probe_tready`` is
+0 until the result of every earlier probe has left on the result stream, and
+only then is the held beat written to the tables.
 Probes accepted before a load beat therefore see the old table, and probes
 accepted after it see the new one.  Consecutive load beats and the probes
 that follow a load beat are not held by the barrier.

@@ -201,6 +201,7 @@ module jpb_tb;
   int          class_count [SHADOW][CLASSES];
   bit          dir_written [BUCKETS];
   bit          table_loaded;
+  bit          barrier_hold;
   int          table_generation [SLOTS];
   int          mid_generation [SLOTS][BUCKETS];
   bit          mid_holds [SLOTS][BUCKETS];
@@ -587,8 +588,9 @@ module jpb_tb;
   // A load beat waits until every earlier probe has retired, so at most the
   // last result may still sit in the result output register.
   function automatic void take_load_beat(input logic [11:0] user, input logic [63:0] data);
-    if (expected_q.size() > 1)
-      fail($sformatf("load beat accepted with %0d probe results still to leave (load barrier)", expected_q.size()));
+    // The first load beat behind probes is taken and held inside the block.
+    if (expected_q.size() > 0)
+      barrier_hold = 1'b1;
     if (user[11:10] == KIND_DIR) begin
       dir_mem[SHADOW][user[7:0]] = data[31:0];
       dir_written[user[7:0]] = 1'b1;
@@ -657,6 +659,7 @@ module jpb_tb;
   // Core reset takes effect: what was in flight is gone.
   function automatic void flush_core();
     expected_q.delete();
+    barrier_hold = 1'b0;
     source_flush = 1'b1;
     table_loaded = 1'b0;
     for (int bucket = 0; bucket < BUCKETS; bucket++)
@@ -716,6 +719,10 @@ module jpb_tb;
 
     // probe stream
     if (beat_moves) begin
+      if (barrier_hold && expected_q.size() > 0)
+        fail($sformatf("beat accepted behind a held load beat with %0d probe results still to leave (load barrier)",
+                       expected_q.size()));
+      barrier_hold = 1'b0;
       source_taken = 1'b1;
       last_progress_cycle = core_cycle;
       case (s_probe_tuser[11:10])
