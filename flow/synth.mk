@@ -94,17 +94,17 @@ cells-record-layout: $(APPROVED)
 	$(CELL_RECORD) $(RECORD_MACROS) --level jpb --stage final $(BUILD)/jpb/final.odb
 
 # Each script must stop on a bad input. The record goes to the build tree.
-FAULT_DIR := $(BUILD)/cells/fault
+CELLS_FAULT_DIR := $(BUILD)/cells/fault
 
 check-cells-fault: $(APPROVED)
-	mkdir -p $(FAULT_DIR)
+	mkdir -p $(CELLS_FAULT_DIR)
 	! $(PYTHON) flow/cells/approved_cells.py --liberty tests/cases/cells_bad_library_RVT.lib \
-	    --out $(FAULT_DIR) 2> $(FAULT_DIR)/library.log
-	grep -q 'its name gives 3 input groups, its function 2' $(FAULT_DIR)/library.log
-	! $(CELL_RECORD) --record $(FAULT_DIR)/record.csv --level fault --stage banned \
-	    tests/cases/cells_bad_netlist.v > $(FAULT_DIR)/banned.log
-	grep -q '3 instances outside the approved list' $(FAULT_DIR)/banned.log
-	! $(CELL_RECORD) --record $(FAULT_DIR)/record.csv --level fault --stage slvt \
-	    tests/cases/cells_slvt_netlist.v > $(FAULT_DIR)/slvt.log
-	grep -q 'SLVT 75.0% of cells, over 32%' $(FAULT_DIR)/slvt.log
+	    --out $(CELLS_FAULT_DIR) 2> $(CELLS_FAULT_DIR)/library.log
+	grep -q 'its name gives 3 input groups, its function 2' $(CELLS_FAULT_DIR)/library.log
+	! $(CELL_RECORD) --record $(CELLS_FAULT_DIR)/record.csv --level fault --stage banned \
+	    tests/cases/cells_bad_netlist.v > $(CELLS_FAULT_DIR)/banned.log
+	grep -q '3 instances outside the approved list' $(CELLS_FAULT_DIR)/banned.log
+	! $(CELL_RECORD) --record $(CELLS_FAULT_DIR)/record.csv --level fault --stage slvt \
+	    tests/cases/cells_slvt_netlist.v > $(CELLS_FAULT_DIR)/slvt.log
+	grep -q 'SLVT 75.0% of cells, over 32%' $(CELLS_FAULT_DIR)/slvt.log
 	@echo "check-cells-fault: each script failed on its bad input, as expected"
