@@ -547,9 +547,11 @@ module jpb_tb;
   // Stream scoreboard
   // ==========================================================================
 
-  // Not visible at the ports, and so not checked: which lane took a probe,
-  // whether a result came from a split and which half arrived first, reorder
-  // bank conflicts, and the steal latency (the RTL asserts the 8-cycle bound).
+  // Not visible at the ports, and so not checked: which lane took a given
+  // probe (the deal is seen only through the STATUS idle bits), whether a
+  // result came from a split and which half arrived first, reorder bank
+  // conflicts, the order in which walkers win a node bank, result latency,
+  // and the steal latency (the RTL asserts the 8-cycle bound).
 
   typedef struct packed {
     logic [31:0] key;
@@ -1080,6 +1082,44 @@ module jpb_tb;
       fail($sformatf("NOWORK_COUNT rose by %0d with every lane disabled", nowork_after - nowork_before));
   endtask
 
+  // Probes are dealt round-robin over the enabled lanes.  With steals off and
+  // eight long walks per lane, more than its walkers and ready slot can take,
+  // no enabled lane may report idle.
+  task automatic check_deal(input logic [3:0] enable);
+    logic [31:0] status;
+    int          count;
+    count = 8 * $countones(enable);
+    reg_write(ADDR_LANE_ENABLE, {28'b0, enable});
+    for (int index = 0; index < count; index++)
+      send_pool(TABLE_LONGEST, CLASS_LONG_MISS);
+    while (source_q.size() != 0)
+      @(core_sample);
+    core_cycles(40);
+    reg_read(ADDR_STATUS, status);
+    if (status[3:0] != 4'h0)
+      fail($sformatf("STATUS lane idle %01x after %0d long walks dealt to lanes %01x", status[3:0], count, enable));
+    drain("long walks dealt");
+  endtask
+
+  // Each lane alone, with nothing to steal, must get a no-work reply and ask
+  // again.  A lane whose reserved walker still waits for a reply never does.
+  task automatic check_each_lane();
+    logic [31:0] enable;
+    logic [31:0] nowork_before;
+    logic [31:0] nowork_after;
+    enable = shadow_lane_enable;
+    drain("lanes one at a time");
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(ADDR_LANE_ENABLE, 32'(1) << lane);
+      reg_read(ADDR_NOWORK_COUNT, nowork_before);
+      core_cycles(100);
+      reg_read(ADDR_NOWORK_COUNT, nowork_after);
+      if (nowork_after == nowork_before)
+        fail($sformatf("lane %0d enabled alone and idle, but NOWORK_COUNT stays at %0d", lane, nowork_after));
+    end
+    reg_write(ADDR_LANE_ENABLE, enable);
+  endtask
+
   // Status and counter snapshots under traffic, each held to its range.
   task automatic poll_counters(input int count);
     for (int index = 0; index < count; index++)
@@ -1119,6 +1159,8 @@ module jpb_tb;
     check_quiet();
     $display("workload: %0d probes in %0d cycles, table walk %0.3f nodes per probe", window_probes,
              last_probe_cycle - first_probe_cycle + 1, real'(walk_sum_since_reset) / real'(accepted_since_reset));
+    if (rate < 1.0)
+      fail($sformatf("%0.4f probes per cycle on the workload table, below one per cycle", rate));
     $display("FIGURE probes_per_cycle %0.4f", rate);
     $display("FIGURE mean_walk %0.4f", (probes == 0) ? 0.0 : real'(node_reads) / real'(probes));
     $display("FIGURE steals %0d", steals);
@@ -1126,6 +1168,7 @@ module jpb_tb;
     // window of the sustained stream, for the power run
     $display("FIGURE stream_start_ns %0.3f", first_probe_ns);
     $display("FIGURE stream_end_ns %0.3f", last_probe_ns);
+    check_each_lane();
   endtask
 
   // Hits, misses, empty buckets, length-1 chains and probes before any load.
@@ -1249,6 +1292,7 @@ module jpb_tb;
     drain("powers of two");
     check_quiet();
     $display("split: %0d donations in the first phase", steals_seen);
+    check_each_lane();
   endtask
 
   // Queued-work steals: every fourth probe walks a 32-node chain.
@@ -1279,7 +1323,18 @@ module jpb_tb;
       if (phase == 2 && steals_after != steals_before)
         fail($sformatf("%0d donations with both steal thresholds at their maximum", steals_after - steals_before));
     end
-    check_quiet();
+
+    // Short misses around the long walks free walkers often, so that a grant
+    // can meet the victim's own use of its last ready-slot entry.  Every walk
+    // here is a whole chain, so NODE_READ_COUNT is exact.
+    reg_write(ADDR_QUEUE_THRESHOLD, 0);
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 1200; index++)
+        send_pool(TABLE_WORKLOAD, (index % 6 == 0) ? CLASS_WORKLOAD_LONG : CLASS_MISS);
+      check_quiet();
+    end
+    reg_write(ADDR_QUEUE_THRESHOLD, 8);
+    check_each_lane();
   endtask
 
   // Result back-pressure while results of several lanes and both halves of
@@ -1311,6 +1366,7 @@ module jpb_tb;
     drain("long sink stalls");
     set_sink(SINK_READY, 100);
     check_quiet();
+    check_each_lane();
   endtask
 
   // Table reload right behind the last probe.
@@ -1351,6 +1407,7 @@ module jpb_tb;
     drain("reload behind a stalled sink");
     set_sink(SINK_READY, 100);
     check_quiet();
+    check_each_lane();
   endtask
 
   // 1,024 probes in flight with the sink stalled.
@@ -1445,6 +1502,17 @@ module jpb_tb;
     reg_write(ADDR_LANE_ENABLE, 32'h6);
     random_traffic(TABLE_REORDERED, 300, CLASS_ANY);
     check_quiet();
+
+    // deal of long walks, steals off
+    reg_write(ADDR_QUEUE_THRESHOLD, 255);
+    reg_write(ADDR_CHAIN_THRESHOLD, 32'h7FF);
+    load_table(TABLE_LONGEST);
+    check_deal(4'hF);
+    check_deal(4'h9);
+    check_deal(4'h5);
+    check_deal(4'hE);
+    reg_write(ADDR_QUEUE_THRESHOLD, 8);
+    reg_write(ADDR_CHAIN_THRESHOLD, 4);
     reg_write(ADDR_LANE_ENABLE, 32'hF);
   endtask
 
@@ -1617,6 +1685,7 @@ module jpb_tb;
 
   // Every register, reserved addresses, thresholds and counters.
   task automatic run_registers();
+    real         period;
     logic [31:0] value;
     logic [31:0] steals_before;
     logic [31:0] steals_after;
@@ -1731,6 +1800,27 @@ module jpb_tb;
     reg_check(ADDR_NOWORK_COUNT);
     core_cycles(100);
     reg_check(ADDR_NOWORK_COUNT);
+    check_quiet();
+
+    // The clocks are asynchronous, so an ack must wait for the core side
+    // however slow core_clk runs.  Here it runs at a quarter of cfg_clk, and
+    // a read returns a fresh snapshot and a write holds for the next probe.
+    period = core_period_ns;
+    core_period_ns = 4.0 * cfg_period_ns;
+    core_cycles(4);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_PROBE_COUNT);
+    reg_check(ADDR_NODE_READ_COUNT);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_LANE_ENABLE, 0);
+    watchdog_pause = 1'b1;
+    random_traffic(TABLE_WORKLOAD, 4, CLASS_ANY);
+    core_cycles(20);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+    watchdog_pause = 1'b0;
+    drain("probes on a slow core_clk");
+    reg_check(ADDR_RESULT_COUNT);
+    core_period_ns = period;
     check_quiet();
   endtask
 
