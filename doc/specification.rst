@@ -14,33 +14,38 @@ section 13.  What is seen at the ports and registers is given in
 Riobamba-JPB interface.
 
 The design has two levels, listed in the following table.  The lane partition
-is hardened once and placed four times.
+is hardened once and placed four times.  Cell counts are those of the first
+synthesis on the approved list, before scan, clock tree and repair (run
+record "First synthesis: cell counts and recipe").
 
 .. table:: Levels
 
-   =========  ==========  ===================  =================  ========================  =====================
-   level      module      instances            own cells (est.)   macros                    signal layers
-   =========  ==========  ===================  =================  ========================  =====================
-   top        jpb         1                    16,000             8 x fakeregfile_128x64    M1 to M7 (M8, M9 power)
-   partition  jpb_lane    4 (u_lane0..3)       24,000             6                         M1 to M6
-   =========  ==========  ===================  =================  ========================  =====================
+   =========  ==========  ===================  ==============  ========================  =====================
+   level      module      instances            own cells       macros                    signal layers
+   =========  ==========  ===================  ==============  ========================  =====================
+   top        jpb         1                    12,047          8 x fakeregfile_128x64    M1 to M7 (M8, M9 power)
+   partition  jpb_lane    4 (u_lane0..3)       10,645          6                         M1 to M6
+   =========  ==========  ===================  ==============  ========================  =====================
 
-The whole block holds about 112,000 cells and 32 macros.  The number of
-walkers per lane (``WALKERS``, a parameter of ``jpb_lane`` whose default is
-set in the RTL) moves the size most.  It is 2, and 2 to 4 is allowed.
+The requirements plan about 112,000 cells (16,000 at the top and 24,000 in
+each lane) and 32 macros.  The number of walkers per lane (``WALKERS``, a
+parameter of ``jpb_lane`` whose default is set in the RTL) moves the size
+most, and 2 to 4 is allowed.  Each walker adds about 1,740 cells to a lane,
+so the block holds 40,687 cells with two walkers and 54,627 with four.
+``WALKERS`` is therefore 4, the count nearest the plan, and the planned size
+is corrected to about 55,000 cells.  No logic is added to reach the planned
+size.
 
 1.1 Walker count
 ----------------
 
 At one probe per cycle and a mean walk of four nodes, the four lanes must
 issue four node reads per cycle, which is one per lane.  A probe holds a
-walker for its node reads plus about one cycle, so each lane's two walkers
-are busy about (4 + 1) x 0.25 / 2 = 63% of the time (est.).  Two walkers
-meet on one of the four banks in about one cycle in four while both read,
-which costs about one read in eight and brings the load to about 70% (est.).
-The rest covers the 32-node chains, which hold one walker for 32 cycles and
-are shared out by stealing (section 6).  The workload run of section 14.1
-measures the rate.
+walker for its node reads plus about one cycle, so with two walkers each
+would be busy about (4 + 1) x 0.25 / 2 = 63% of the time (est.), and with
+four walkers about 31%.  Bank conflicts between walkers and the 32-node
+chains, which hold one walker for 32 cycles and are shared out by stealing
+(section 6), take part of the rest.  The workload run of section 14.1 measures the rate of the block.
 
 2. Clocks, modes and resets
 ===========================
