@@ -75,6 +75,10 @@ set_output_delay {*}$cfg -min 0    [get_ports {scan_out[31]}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # No hold check, as the synchronisers settle whatever arrives near an edge.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# A zero input delay gives each pin a launch clock, so the bound above
+# applies and the flow's check_setup sees no unconstrained first stage.
+set_input_delay 0 -clock [get_clocks core_clk] [get_ports core_rst_n]
+set_input_delay 0 -clock [get_clocks cfg_clk]  [get_ports cfg_rst_n]
 
 # ---------------------------------------------------------------- crossings
 # The register port crosses between the asynchronous cfg_clk and core_clk by

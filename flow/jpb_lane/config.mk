@@ -1,0 +1,56 @@
+# ============================================================================
+# config.mk : lane partition flow settings
+# ============================================================================
+
+export DESIGN_NAME        = jpb_lane
+export LEVEL_KIND         = partition
+
+# ------------------------------------------------------------ inputs
+export NETLIST           ?= $(BUILD)/jpb_lane/synth.v
+export MACRO_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                            $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export MACRO_SLOW_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export MACRO_FAST_LIBS    = $(MACRO_SLOW_LIBS)
+
+# ------------------------------------------------------------ scan swap
+export SCAN_ENABLE_PORT   = scan_en
+export ASYNC_RESET_PORTS  =
+export SCAN_KEPT_FLOPS    = 0
+export SCAN_INVERTER      = INVx2_ASAP7_75t_R
+export SCAN_CHAINS        = core_clk:0-5
+export SCAN_CHAIN_MAX     = 600
+
+# ------------------------------------------------------------ floorplan
+export PLACE_SITE         = asap7sc7p5t
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 1.2
+# Core fixed from the first synthesis: 1,490.7 um2 of cells (scan flops
+# included) and 3,521.2 um2 of macros at 52% and 1.2:1. Left empty, the
+# floorplan derives it again from the netlist.
+export CORE_WIDTH        ?= 107.568
+export CORE_HEIGHT       ?= 89.640
+export CORE_MARGIN        = 0.432 0.54
+export WALKER_COLUMN      = 30.0
+export MACRO_HALO         = 2.0
+export TAP_CELL           = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE       = 25
+
+# ------------------------------------------------------------ pins
+export PIN_LAYER          = M5
+export PIN_ORDER          = dsp_* ctl_* sts_* core_rst_n scan_* stl_* res_*
+export PIN_CLOCK          = core_clk
+
+# ------------------------------------------------------------ power grid
+export POWER_PIN_LAYER    = M6
+
+# ------------------------------------------------------------ placement
+export PORT_BUFFER        = BUFx2_ASAP7_75t_R
+export PLACE_DENSITY      = 0.62
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export CLOCK_LATENCY      = 300
+export PICTURE            = runs/jpb_lane_place.png
+export LOOP_MACRO         = fakeram_256x64

@@ -1,0 +1,144 @@
+# ============================================================================
+# pnr.mk : floorplan, power grid, scan swap and placement
+# ============================================================================
+
+# A stage reruns when the stamp of its inputs changes. A stamp holds the
+# sha256 of every input and is rewritten only when one of them changes, so
+# a fresh checkout beside an old build tree rebuilds nothing.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR          := flow/pnr
+LANE_DIR     := $(BUILD)/jpb_lane
+TOP_DIR      := $(BUILD)/jpb
+LANE_NETLIST ?= $(LANE_DIR)/synth.v
+TOP_NETLIST  ?= $(TOP_DIR)/synth.v
+PNR_LANE_NETLIST ?= $(LANE_NETLIST)
+PNR_TOP_NETLIST  ?= $(TOP_NETLIST)
+LANE_SDC     ?= constraints/jpb_lane.func.sdc
+TOP_SDC      ?= constraints/jpb.func.sdc
+DONT_USE     ?= $(BUILD)/cells/dont_use.txt
+
+# ---------------------------------------------------------------- kit
+LIB_NLDM := $(PLATFORM_DIR)/lib/NLDM
+VTS      := RVT LVT SLVT
+kit_libs  = $(foreach vt,$(VTS),$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export PLATFORM_DIR
+export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIBS     = $(call kit_libs,SS)
+export FAST_LIBS     = $(call kit_libs,FF)
+export DONT_USE_FILE = $(DONT_USE)
+
+PNR_COMMON  = flow/pnr.mk $(PNR)/load.tcl $(PNR)/settings.py $(PNR)/stage.py $(PNR)/run.sh $(PNR)/check_log.py \
+              value:threads=$(THREADS) value:platform=$(PLATFORM_DIR) \
+              value:openroad=$(shell openroad -version 2>/dev/null)
+
+.PHONY: place-lane place-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault FORCE
+FORCE:
+
+# ---------------------------------------------------------------- stages
+# $(call stage,level,stage,previous,scripts,inputs)
+define stage
+$(BUILD)/$(1)/stamps/$(2): $(5) FORCE
+	@$(PYTHON) $(PNR)/stamp.py $$@ $$(PNR_COMMON) flow/$(1)/config.mk $(4) $(5)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) $(if $(3),$(BUILD)/$(1)/$(3).odb)
+	NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) $(PNR)/run.sh $(1) $(2) "$(3)" $(4)
+endef
+
+NETLIST_jpb_lane := $(PNR_LANE_NETLIST)
+NETLIST_jpb      := $(PNR_TOP_NETLIST)
+SDC_jpb_lane     := $(LANE_SDC)
+SDC_jpb          := $(TOP_SDC)
+REPORT_SCRIPTS   := $(PNR)/picture.tcl $(PNR)/picture.py $(PNR)/spine.tcl
+LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib
+
+$(eval $(call stage,jpb_lane,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PNR_LANE_NETLIST) $(DONT_USE)))
+$(eval $(call stage,jpb_lane,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
+$(eval $(call stage,jpb_lane,3_pdn,2_floorplan,$(PNR)/pdn_lane.tcl))
+$(eval $(call stage,jpb_lane,4_pins,3_pdn,$(PNR)/pins.py))
+$(eval $(call stage,jpb_lane,5_global_place,4_pins,$(PNR)/global_place.tcl,$(SDC_jpb_lane) $(DONT_USE)))
+$(eval $(call stage,jpb_lane,6_resize,5_global_place,$(PNR)/resize.tcl,$(SDC_jpb_lane) $(DONT_USE)))
+$(eval $(call stage,jpb_lane,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jpb_lane) $(DONT_USE) $(REPORT_SCRIPTS)))
+
+$(eval $(call stage,jpb,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PNR_TOP_NETLIST) $(DONT_USE) $(LANE_VIEWS)))
+$(eval $(call stage,jpb,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
+$(eval $(call stage,jpb,3_pdn,2_floorplan,$(PNR)/pdn_top.tcl))
+$(eval $(call stage,jpb,4_pins,3_pdn,$(PNR)/pins.py))
+$(eval $(call stage,jpb,5_global_place,4_pins,$(PNR)/global_place.tcl,$(SDC_jpb) $(DONT_USE)))
+$(eval $(call stage,jpb,6_resize,5_global_place,$(PNR)/resize.tcl,$(SDC_jpb) $(DONT_USE)))
+$(eval $(call stage,jpb,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jpb) $(DONT_USE) $(REPORT_SCRIPTS)))
+
+# ---------------------------------------------------------------- lane views
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output.
+$(LANE_DIR)/stamps/abstract: $(SDC_jpb_lane) FORCE
+	@$(PYTHON) $(PNR)/stamp.py $@ $(PNR_COMMON) flow/jpb_lane/config.mk $(PNR)/abstract.tcl $(SDC_jpb_lane)
+
+$(LANE_VIEWS) &: $(LANE_DIR)/stamps/abstract $(LANE_DIR)/7_detail_place.odb
+	CORNER=SLOW EXPECT=$(LANE_DIR)/jpb_lane_slow.lib SDC_FILE=$(LANE_SDC) \
+	  $(PNR)/run.sh jpb_lane views_slow 7_detail_place $(PNR)/abstract.tcl
+	CORNER=FAST EXPECT=$(LANE_DIR)/jpb_lane_fast.lib SDC_FILE=$(LANE_SDC) \
+	  $(PNR)/run.sh jpb_lane views_fast 7_detail_place $(PNR)/abstract.tcl
+
+# ---------------------------------------------------------------- targets
+place-lane: $(LANE_DIR)/7_detail_place.odb
+abstract-lane: $(LANE_VIEWS)
+place-top: $(TOP_DIR)/7_detail_place.odb
+
+# ---------------------------------------------------------------- checks
+CHECK_FLOORPLAN := openroad -python -exit flow/check_floorplan.py
+FAULT_DIR       := $(BUILD)/pnr/fault
+
+# CI takes the lane through global placement. The stage fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# open supply pin; the floorplan check then reads its database.
+ci-place: $(LANE_DIR)/5_global_place.odb
+	$(CHECK_FLOORPLAN) jpb_lane $(LANE_DIR)/5_global_place.odb
+
+check-floorplan: $(LANE_DIR)/7_detail_place.odb $(TOP_DIR)/7_detail_place.odb
+	$(CHECK_FLOORPLAN) jpb_lane $(LANE_DIR)/7_detail_place.odb
+	$(CHECK_FLOORPLAN) jpb $(TOP_DIR)/7_detail_place.odb
+
+# The check must fail on a turned node bank and on settings that route the
+# lane above its layer limit.
+check-floorplan-fault: $(LANE_DIR)/5_global_place.odb
+	mkdir -p $(FAULT_DIR)
+	openroad -python -exit $(PNR)/break_floorplan.py $< $(FAULT_DIR)/turned_bank.odb > $(FAULT_DIR)/break.log
+	! $(CHECK_FLOORPLAN) jpb_lane $(FAULT_DIR)/turned_bank.odb > $(FAULT_DIR)/turned_bank.log
+	grep -q 'addr_in is not on the edge facing the walker column' $(FAULT_DIR)/turned_bank.log
+	sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER  = M7/' flow/jpb_lane/config.mk > $(FAULT_DIR)/layer.mk
+	! $(CHECK_FLOORPLAN) jpb_lane $< $(FAULT_DIR)/layer.mk > $(FAULT_DIR)/layer.log
+	grep -q 'settings route signals to M7, the limit is M6' $(FAULT_DIR)/layer.log
+	@echo "check-floorplan-fault: the check failed on both broken inputs, as expected"
+
+# Each check of the placement stages must stop a broken lane: an open data
+# input, overlapping macros, an unconnected supply pin, a constraint on a
+# cell that does not exist, and a scan swap told to expect a synchroniser
+# that the lane does not have.
+PLACE_FAULTS := endpoint macro supply constraint
+
+check-place-fault: $(LANE_DIR)/5_global_place.odb $(PNR_LANE_NETLIST)
+	mkdir -p $(FAULT_DIR)
+	cp $(LANE_SDC) $(FAULT_DIR)/unmatched.sdc
+	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(FAULT_DIR)/unmatched.sdc
+	for fault in $(PLACE_FAULTS); do \
+	  sdc=$(LANE_SDC); [ $$fault = constraint ] && sdc=$(FAULT_DIR)/unmatched.sdc; \
+	  if FAULT=$$fault EXPECT=$(FAULT_DIR)/never SDC_FILE=$$sdc \
+	    $(PNR)/run.sh jpb_lane fault_$$fault 5_global_place $(PNR)/place_fault.tcl > $(FAULT_DIR)/$$fault.log 2>&1; \
+	  then echo "check-place-fault: $$fault passed"; exit 1; fi; \
+	done
+	grep -q 'unconstrained endpoints: .*/D$$' $(BUILD)/jpb_lane/logs/fault_endpoint.log
+	grep -q 'overlap' $(BUILD)/jpb_lane/logs/fault_macro.log
+	grep -q 'has no supply net' $(BUILD)/jpb_lane/logs/fault_supply.log
+	grep -q 'no_such_register' $(FAULT_DIR)/constraint.log
+	sed 's/^export SCAN_KEPT_FLOPS .*/export SCAN_KEPT_FLOPS    = 1/' flow/jpb_lane/config.mk > $(FAULT_DIR)/kept.mk
+	! SETTINGS_FILE=$(FAULT_DIR)/kept.mk NETLIST=$(PNR_LANE_NETLIST) EXPECT=$(FAULT_DIR)/never \
+	  $(PNR)/run.sh jpb_lane fault_scan "" $(PNR)/read_netlist.tcl $(PNR)/scan_swap.py > $(FAULT_DIR)/scan.log 2>&1
+	grep -q '0 reset synchroniser first stages found, 1 expected' $(FAULT_DIR)/scan.log
+	@echo "check-place-fault: every stage check failed on its broken input, as expected"

@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),commit
+lane-place-1,jpb_lane,5_global_place (failed),+137.3,0,,,,,2253a19-dirty
+lane-place-2,jpb_lane,7_detail_place,+138.6,0,+43.7,0,not routed,5091,2253a19-dirty
+lane-place-3,jpb_lane,7_detail_place,+181.6,0,+18.1,0,not routed,5084,2253a19-dirty
+top-place-1,jpb,5_global_place (failed),,,,,,,2253a19-dirty
+top-place-2,jpb,7_detail_place,+100.1,0,-16.3,0,not routed,43643,2253a19-dirty
+top-place-3,jpb,7_detail_place,+72.6,0,-15.8,0,not routed,43654,99fabdf-dirty
+top-place-4,jpb,7_detail_place,+0.6,0,-17.7,0,not routed,43650,99fabdf-dirty
+top-place-5,jpb,7_detail_place (failed),+105.9 (after repair),0,,,,,99fabdf-dirty
+top-place-6,jpb,7_detail_place (failed),+113.9 (after repair),0,,,,,99fabdf-dirty
+top-place-7,jpb,7_detail_place,+111.3,0,-19.3,0,not routed,43666,99fabdf-dirty
