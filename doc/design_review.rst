@@ -10,9 +10,10 @@ Each reviewer hunted one kind of fault (ordinary operation, limits and mode
 changes, or budgets) and reported only faults shown with a failing case.
 Every finding, its fix in Riobamba-JPB specification and the test or run that
 covers it are listed in the following table.  In the status column,
-"written" means that the run exists in the testbench but has not yet been run
-on the complete design, and "planned" means that the test or run does not
-exist yet.  Later changes to the architecture are reviewed in the same way.
+"passes" names the state in which the testbench run or check passed, "done"
+names the flow run that shows the fix (placement figures are estimates), and
+"planned" means that the test or run does not exist yet.  Later changes to
+the architecture are reviewed in the same way.
 
 .. list-table:: Design review findings
    :header-rows: 1
@@ -32,7 +33,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - serious
      - The first load beat after probes waits until no tag is in flight.
      - +test=reload, with and without a steal in progress
-     - written
+     - passes, bench at 75a4c31
    * - DR-02
      - A probe donated from the head of the queue reaches the thief unhashed
        in cycle 5.  Hash and directory read put its first node read at cycle
@@ -41,7 +42,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - Steals donate a ready-slot entry, already hashed and carrying its
        directory word, which loads the thief's walker directly.
      - steal-bound assertion in the RTL, +test=steal_queue
-     - planned, written
+     - passes: the assertion holds in every bench run; steals happen in steal_queue and split
    * - DR-03
      - Both halves of one split probe reach reorder bank 0 in one cycle.  The
        losing lane sees ``res_ready`` fall two cycles late, and its next
@@ -51,14 +52,14 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - A result input FIFO of at least three entries per lane, with
        ``res_ready`` driven from its free space.
      - +test=rob_conflict
-     - written
+     - passes, bench at 75a4c31
    * - DR-04
      - On a split probe neither half writes the probe row id, so retire
        outputs the row id of the tag's previous use.
      - serious
      - Each half writes the probe row id with its own fields.
      - +test=split and +test=tag_wrap, over more than 1,024 probes
-     - written
+     - passes, bench at 75a4c31
    * - DR-05
      - An idle lane's own probe reaches the ready slot and takes the free
        walker just before a donation arrives.  With both walkers busy, the
@@ -67,7 +68,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - Idle counts every pipeline stage, and the thief reserves its free
        walker until the donation or a no-work reply arrives.
      - steal-bound assertion in the RTL, under +test=workload
-     - planned
+     - partly: the assertion holds in every run, but the workload run makes no steals
    * - DR-06
      - With synchronous reset and a clock gate closed, a gated group keeps
        its value through reset.  A lane enable keeps 0x3 instead of 0xF, or a
@@ -77,7 +78,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - Every clock gate is open while its domain's reset is asserted.
      - +test=both_resets from a random start state, four-state simulation
        after reset
-     - written, planned
+     - both_resets passes; the four-state simulation script is planned
    * - DR-07
      - A core reset alone clears the core half of a register-write toggle
        handshake, so the next write is acknowledged and lost, or a phantom
@@ -88,7 +89,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
        while either domain is in reset, and every register is copied to the
        core again after either reset.
      - +test=core_reset, +test=cfg_reset, +test=both_resets
-     - written
+     - passes, bench at 75a4c31
    * - DR-08
      - Eight 33.6 um reorder macros at the spine's centre leave about 8 um of
        M2 and M4 there for some 780 east-west nets, about 105% of the
@@ -99,7 +100,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
        pipelines.
      - top global-route congestion report, layout picture at the trial
        placement
-     - planned
+     - done, top-place-7: 713 nets against 1,885 tracks at the busiest spine cut, no overflow
    * - DR-09
      - Node banks on both sides of the lane put facing pin edges 87 um apart,
        plus 20 um from ``rd_out`` to ``addr_in``, against the loop's 60 um of
@@ -109,7 +110,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
        every ``addr_in`` group at the middle and the next pointer on
        ``rd_out[63:52]``.
      - lane placed timing of the walk loop, slow corner
-     - planned
+     - done, lane-place-3: walk loop slack +266.1 ps (est.)
    * - DR-10
      - The 690 ps output budget, with the top's port registers balanced to
        the lanes' clock insertion (about 350 to 430 ps), leaves -70 to
@@ -129,20 +130,20 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - A chain is offered only at least four nodes before its midpoint, and
        a ready-slot entry only with both entries full.
      - steal-bound assertion in the RTL, +test=split
-     - planned, written
+     - passes: the assertion holds in every bench run; steals happen in steal_queue and split
    * - DR-12
      - A match on a chain's last node discards the first read of the
        walker's next probe.
      - minor
      - Only reads of the matching probe are discarded.
      - +test=directed, length-1 chains and back-to-back hits
-     - written
+     - passes, bench at 75a4c31
    * - DR-13
      - Probes before any table load walk random directory words.
      - minor
      - A table-loaded flag turns such probes into misses without a walk.
      - +test=directed, probes straight after reset
-     - written
+     - passes, bench at 75a4c31
    * - DR-14
      - The ports still accept transfers for two or three cycles after a
        reset pin falls.
@@ -150,7 +151,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - The window is stated in Riobamba-JPB interface, section 5.
      - +test=core_reset, +test=both_resets (core reset in each cycle of a
        crossing)
-     - written
+     - passes, bench at 75a4c31
    * - DR-15
      - The minimum core reset length included the 128-cycle reorder clear
        that runs after release.
@@ -158,7 +159,7 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - The 40 ns minimum excludes the clear, and ``s_probe_tready`` is held
        at 0 during it.
      - +test=core_reset and +test=both_resets at 40 ns
-     - written
+     - passes, bench at 75a4c31
    * - DR-16
      - With a queue threshold of 0, empty lanes, the thief included, are
        granted and reply no-work without end.
@@ -166,24 +167,24 @@ exist yet.  Later changes to the architecture are reviewed in the same way.
      - A lane offers an entry only at a queue level of at least
        max(threshold, 1), and the victim is never the thief.
      - +test=steal_queue at queue threshold 0
-     - written
+     - passes, bench at 75a4c31
    * - DR-17
      - Equivalence fails on ``scan_out``, tied low in the RTL but live after
        stitching.
      - minor
      - The scan ports are listed as inserted.
      - sign-off equivalence at both levels
-     - planned
+     - planned; scan ports are listed as inserted in both sign-off configurations
    * - DR-18
      - The loop budget left out the 5% OCV.
      - minor
      - The budget is restated as about 830 ps.
      - lane placed timing, slow corner
-     - planned
+     - done, lane-place-3: walk loop slack +266.1 ps with 5% derates (est.)
    * - DR-19
      - Swapping to scan flops after placement adds about 25% per flop to
        rows that are already packed.
      - minor
      - Flops are swapped before global placement and stitched after it.
      - utilization check at placement
-     - planned
+     - done, lane-place-3: scan swap before global placement, 52.0% utilization

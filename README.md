@@ -10,10 +10,25 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after detailed placement (top-place-4)](runs/jpb_place.png)
+![Top level after detailed placement (top-place-7)](runs/jpb_place.png)
 
-The design is **not signed off**. It has been placed at both levels; clock
-tree, routing, GDS and the full sign-off run are not done yet.
+The design is **not signed off**. It has been placed at both levels; scan
+stitching, clock tree, routing, GDS and the full sign-off run are not done
+yet, and `make` stops at the placed databases and the lane's placed views.
+
+Open items of the work so far:
+
+- Four mutant survivors change only a latency or a fairness that the
+  specification leaves free; two more (a split grant one read before the
+  midpoint) are specified but not yet reached by a test.
+- The post-reset clear case found by the retire-pipeline model (a probe in
+  the first ready cycle after a core reset taken before 1,024 probes) is not
+  yet a testbench run.
+- Gate simulation of the lane fails from random start states, because two
+  top-level assertions are enabled by the synchronised reset before it has
+  acted (seen in a `signoff --only gatesim` run, not in CI).
+- The workload run makes no steals, so the steal-bound assertion is judged
+  only in the runs that make them (split, steal_queue).
 
 ## Targets and results
 
@@ -24,12 +39,14 @@ and typical-only SRAM views, so those figures are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate, workload run | >= 1.0 probe per cycle | 1.0000 | bench `test=workload`, 99fabdf |
-| testbench runs | all pass | 12 of 12 pass | `signoff --only bench`, 23b4189 |
-| mutants caught | >= 85% of 30, >= 70% of 20 control | passed, 4 survivors listed | `signoff --only mutants`, 23b4189 |
+| testbench runs | all pass | 12 of 12 pass | `signoff --only bench`, 75a4c31 |
+| mutants caught | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 (seed 1); 27 of 30, 17 of 20 (seed 2) | `signoff --only mutants`, 75a4c31 |
+| coverage (from RTL freeze) | >= 90% lines and branches | 100% of 697 lines and 285 branches | `signoff --only coverage`, 75a4c31 |
 | lane setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +181.6 ps (est.) | lane-place-3 |
-| top setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +0.6 ps (est.) | top-place-4 |
+| top setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +111.3 ps (est.) | top-place-7 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 52% at start | lane-place-3 |
-| top channels between lanes | <= 12 um | 9.94 um | top-place-3 |
+| top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
+| top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 (synthesis) | runs/cell_record.csv |
 | SLVT share | <= 32% at each level | lane 12.0%, top 12.1% (synthesis) | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
