@@ -1528,7 +1528,10 @@ module jpb_tb;
     for (int round = 0; round < 5; round++) begin
       source_idle_percent = 10;
       set_sink(SINK_RANDOM, 70);
-      random_traffic(TABLE_DIRECTED, 2000, CLASS_ANY);
+      // Round 0 stops short of one tag wrap, so the reorder buffer still holds
+      // entries of epoch 0, the head's epoch after the reset, that only the
+      // clear turns stale (the retire-pipeline model's counterexample).
+      random_traffic(TABLE_DIRECTED, (round == 0) ? 600 : 2000, CLASS_ANY);
       core_cycles($urandom_range(200, 800));
       if (round == 3) begin
         reg_write(ADDR_LANE_ENABLE, 0);
