@@ -21,9 +21,6 @@ Open items of the work so far:
 - Four mutant survivors change only a latency or a fairness that the
   specification leaves free; two more (a split grant one read before the
   midpoint) are specified but not yet reached by a test.
-- The post-reset clear case found by the retire-pipeline model (a probe in
-  the first ready cycle after a core reset taken before 1,024 probes) is not
-  yet a testbench run.
 - Gate simulation of the lane fails from random start states, because two
   top-level assertions are enabled by the synchronised reset before it has
   acted (seen in a `signoff --only gatesim` run, not in CI).
