@@ -157,3 +157,10 @@ ideal clocks) is not meaningful. The top's chains 24 to 31 are not
 stitched. IR drop was not analysed, and the bump array is not defined. The
 figures depend on the lane's placed views and on the SDC copy described in
 section 2, and must be taken again on the committed constraints.
+
+top-place-8 repeated top-place-7 from the committed functional SDC, in
+which the reset pins now have a zero input delay, so the flow's own setup
+check no longer stops at global placement.  The figures are unchanged:
+worst setup slack +111.26 ps, no negative slack, worst hold slack with ideal
+clocks -19.34 ps, design area 43,666 um2, and 713 nets at the busiest spine
+cut.

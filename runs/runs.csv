@@ -9,3 +9,4 @@ top-place-4,jpb,7_detail_place,+0.6,0,-17.7,0,not routed,43650,99fabdf-dirty
 top-place-5,jpb,7_detail_place (failed),+105.9 (after repair),0,,,,,99fabdf-dirty
 top-place-6,jpb,7_detail_place (failed),+113.9 (after repair),0,,,,,99fabdf-dirty
 top-place-7,jpb,7_detail_place,+111.3,0,-19.3,0,not routed,43666,99fabdf-dirty
+top-place-8,jpb,7_detail_place,+111.3,0,-19.3,0,not routed,43666,0d94d68

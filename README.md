@@ -10,7 +10,7 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after detailed placement (top-place-7)](runs/jpb_place.png)
+![Top level after detailed placement (top-place-8)](runs/jpb_place.png)
 
 The design is **not signed off**. It has been placed at both levels; scan
 stitching, clock tree, routing, GDS and the full sign-off run are not done
@@ -40,7 +40,7 @@ and typical-only SRAM views, so those figures are estimates.
 | mutants caught | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 (seed 1); 27 of 30, 17 of 20 (seed 2) | `signoff --only mutants`, 75a4c31 |
 | coverage (from RTL freeze) | >= 90% lines and branches | 100% of 697 lines and 285 branches | `signoff --only coverage`, 75a4c31 |
 | lane setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +181.6 ps (est.) | lane-place-3 |
-| top setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +111.3 ps (est.) | top-place-7 |
+| top setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +111.3 ps (est.) | top-place-8 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 52% at start | lane-place-3 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
