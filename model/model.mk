@@ -22,11 +22,15 @@ MODEL_RUMUR   := rumur --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CC      := cc -O2 -mcx16
 COMMA         := ,
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-tools
 
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).pass)
 
-$(MODEL_BUILD)/%.pass: model/%.m
+# rumur comes from the Debian package of that name.
+model-tools:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+
+$(MODEL_BUILD)/%.pass: model/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
 	rm -f $@
 	$(MODEL_RUMUR) --output $(MODEL_BUILD)/$*.c $<
@@ -52,7 +56,7 @@ endef
 
 # epoch_off_by_one also drops a cover that a stuck head can no longer reach,
 # so that the liveness failure is the one reported.
-model-faults:
+model-faults: | model-tools
 	$(call model_fault,arbiter_regrants,steal_messages,-e 's/return victim != thief & !donating\[victim\];/return victim != thief;/',grant at a victim with an open grant)
 	$(call model_fault,merge_prefers_second,steal_messages,-e 's/  if rob\[t\].a.value != MISS then/  if rob[t].b.value = MISS then/',merged result differs from the walk)
 	$(call model_fault,victim_waits_for_entry,steal_messages,-e 's/^    grant\[l\].kind != NO_GRANT$$/    grant[l].kind != NO_GRANT \& (grant[l].kind = SPLIT | lane[l].level > 0)/',deadlock)

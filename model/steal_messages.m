@@ -74,7 +74,7 @@ var
   head:     pointer_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 -- The four tags carry the four match patterns: none, first half only,

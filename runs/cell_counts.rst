@@ -26,7 +26,8 @@ table gives the counts against the planned 112,000 placed cells.
    4        10,645      12,047     54,627                  49%           12.0%
    =======  ==========  =========  ======================  ============  ==========
 
-Each walker adds about 1,740 cells to a lane.  WALKERS = 4 comes nearest to
+Each walker adds about 1,740 cells to a lane.  WALKERS = 4, now the RTL's
+default, comes nearest to
 the plan and still reaches less than half of it.  The lane is at 30 to 44%
 of its planned 24,000 cells and the top at 75% of its planned 16,000.  No
 count contains a cell outside the approved list.
