@@ -13,7 +13,8 @@ covers it are listed in the following table.  In the status column,
 "passes" names the state in which the testbench run or check passed, "done"
 names the flow run that shows the fix (placement figures are estimates), and
 "planned" means that the test or run does not exist yet.  Later changes to
-the architecture are reviewed in the same way.
+the architecture are reviewed in the same way.  A second review of the plan
+added DR-20 to DR-22.
 
 .. list-table:: Design review findings
    :header-rows: 1
@@ -188,3 +189,38 @@ the architecture are reviewed in the same way.
      - Flops are swapped before global placement and stitched after it.
      - utilization check at placement
      - done, lane-place-3: scan swap before global placement, 52.0% utilization
+   * - DR-20
+     - The plan's minimum core reset (synchroniser, lane re-register and one
+       cycle, about 5 ns) is shorter than one ``cfg_clk`` period, so the
+       cfg end of the register crossing can miss a core reset.
+     - serious
+     - Both reset pins have a minimum low time of 40 ns, four ``cfg_clk``
+       cycles, which covers the synchroniser of either domain.
+     - +test=core_reset, +test=cfg_reset, +test=both_resets: every reset
+       exactly 40 ns, 16 starts over the ``cfg_clk`` period, a probe and a
+       register read from the first cycle after, the core's enables checked
+     - passes, bench on RTL; the specification already held the fix
+   * - DR-21
+     - Lane 2 holds about 40 queued probes, and a donation is on its way to
+       it, when ``LANE_ENABLE`` goes from 0xF to 0xB.  The plan does not say
+       what becomes of that work.  A dropped probe never retires, so the
+       block stops at 1,024 tags and the load barrier never opens.
+     - serious
+     - Disabling stops only new dispatches and new steal requests.  The
+       lane finishes its queue, its walks and a pending donation, and may
+       still donate.
+     - +test=lanes: disable with a deep queue and the sink stalled, 16
+       disables while lane 2 steals, a load beat behind; RTL assertion that
+       every steal request is answered within eight cycles
+     - passes, bench on RTL; the design already behaved so
+   * - DR-22
+     - The throughput figure counts acceptances only.  On 8,192 probes the
+       1,024 tags absorb a shortfall, so it reads 1.0 with lanes at 0.9
+       probes per cycle.
+     - serious
+     - The workload run sends 100,352 probes and checks the result rate
+       after start-up and the growth of the backlog (Riobamba-JPB
+       specification, section 14.2).
+     - +test=workload
+     - passes, bench on RTL: 1.0000 probes and 1.00000 results per cycle,
+       backlog growth 0.00

@@ -138,9 +138,10 @@ others:
 * for a probe beat, while every lane is disabled;
 * while the lanes' dispatch inputs are full.
 
-With the result stream always ready, the block accepts one probe per cycle on
-a table with a mean walk of four nodes in which one probe in twenty walks a
-32-node chain.
+With the result stream always ready, the block accepts one probe per cycle
+and sends one result per cycle, with no growing number of probes in flight,
+on a table with a mean walk of four nodes in which one probe in twenty walks
+a 32-node chain.
 
 3. Result stream
 ================
@@ -210,9 +211,11 @@ read 0.
 Counters are 32 bits and wrap.  A core reset clears them; a cfg reset alone
 does not.
 
-A disabled lane receives no new probes and sends no steal requests.  It
-finishes the work it holds, may still donate work to other lanes, and still
-receives every load beat.
+A disabled lane receives no new probes and sends no new steal requests, and
+nothing else changes for it.  It finishes the probes in its queue, its walks
+and a donation already on its way to it, may still donate work to other
+lanes, and still receives every load beat.  Probes accepted before the ack
+of the write may still be dealt to it.
 
 5. Resets
 =========

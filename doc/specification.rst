@@ -45,7 +45,7 @@ walker for its node reads plus about one cycle, so with two walkers each
 would be busy about (4 + 1) x 0.25 / 2 = 63% of the time (est.), and with
 four walkers about 31%.  Bank conflicts between walkers and the 32-node
 chains, which hold one walker for 32 cycles and are shared out by stealing
-(section 6), take part of the rest.  The workload run of section 14.1 measures the rate of the block.
+(section 6), take part of the rest.  The workload run of section 14.2 measures the rate of the block.
 
 2. Clocks, modes and resets
 ===========================
@@ -216,6 +216,13 @@ The first load beat after probes waits until no tag is in flight, which
 covers all pipeline stages and steals.  A load beat is taken only in a
 cycle in which all four lanes take it, and disabled lanes receive it too.
 
+Clearing a lane's enable stops new dispatches to that lane and its new steal
+requests, and nothing else.  The lane finishes the probes in its queue, its
+walks and a donation already on its way to it, and it may still donate work
+to other lanes.  Probes accepted before the write is acknowledged may still
+be dealt to it.  Every tag therefore retires, and the load barrier opens as
+usual.
+
 Register writes cross to ``core_clk`` by a toggle handshake with the data
 held, and reads of core status use a snapshot handshake.  The ``ctl_*``
 inputs of the lanes are static between handshakes.
@@ -266,6 +273,10 @@ cycles from status to grant.  A split donation carries the tag, key, probe
 row id, the mid-chain pointer as head and the remaining length, and a half
 is never split again.  If nothing is left at grant time, the victim replies
 no-work and the thief asks again.
+
+A disabled lane is never idle, so it sends no request.  A request that it
+sent before the enable fell is answered as usual, and the donation loads the
+walker that it reserved.
 
 6.2 Steal latency
 -----------------
@@ -448,7 +459,7 @@ Inside the lane, at most 25% of the period (312 ps) lies on each side of a
 port flop.  The lane's SDC sets an input and output delay of
 0.75 x 1250 - 40 = 897.5 ps on all signal ports, which is the 898 ps that
 the top keeps for the wire and logic between a lane pin and a top register.  Flat timing across both levels
-is checked by the project's own script (section 14.4).
+is checked by the project's own script (section 14.5).
 
 10. Power
 =========
@@ -530,7 +541,7 @@ are listed in the following table.
    ==================  ========================================================================
    run                 content
    ==================  ========================================================================
-   +test=workload      sustained probes on the workload table, figures for throughput and power
+   +test=workload      100,352 probes on the workload table, figures for throughput and power
    +test=directed      probes before any load, hits, misses, empty buckets, length-1 chains,
                        back-to-back hits and matches on a chain's last node
    +test=split         long chains with idle lanes, so chains split, and tag reuse
@@ -538,21 +549,67 @@ are listed in the following table.
    +test=rob_conflict  result back-pressure while results meet on reorder banks
    +test=reload        table reload right behind the last probe, with and without a steal
    +test=tag_wrap      1,024 probes in flight and tag reuse
-   +test=lanes         lane enables changed under traffic, then every lane disabled
-   +test=core_reset    core reset alone in mid-traffic at 40 ns, access in the first cycle after
-   +test=cfg_reset     cfg reset alone in mid-traffic and during register accesses
-   +test=both_resets   both resets from a random state, core reset in each cycle of a crossing
+   +test=lanes         lane enables changed under traffic, lane 2 disabled with a deep queue and
+                       while it steals, a load beat behind that traffic, then every lane disabled
+   +test=core_reset    core reset alone in mid-traffic, access in the first cycle after, sweep
+   +test=cfg_reset     cfg reset alone in mid-traffic and during register accesses, sweep
+   +test=both_resets   both resets from a random state, core reset in each cycle of a crossing,
+                       sweep
    +test=registers     every register, reserved addresses, thresholds and counters
    ==================  ========================================================================
 
-The workload table has a mean walk of four nodes, with one probe in twenty on
-a 32-node chain.  The workload run prints ``FIGURE probes_per_cycle``, the
-accepted probes over the cycles from the first to the last accepted probe,
-with the source never idle and the sink always ready.  It must be at least
-1.0.  The run also prints ``FIGURE mean_walk`` and ``FIGURE steals``.  An
-assertion in the RTL checks the eight-cycle bound on each uncontended steal.
+Every reset after power-on lasts exactly the minimum of 40 ns, and both of
+its edges are kept at least 50 ps clear of every clock edge.  In the sweep
+of the three reset runs, 16 resets start at points spread evenly over the
+cfg_clk period.  After each, a probe waits from the first ``core_clk``
+cycle, a ``LANE_ENABLE`` read waits from within the reset or from its
+release, and the lane idle bits in ``STATUS`` must then equal the enables
+that the core should hold (the written value after a core reset alone, 0xF
+after a cfg reset).  Outside the workload run, ``cfg_clk`` runs 0.16% slow,
+so that its phase drifts against ``core_clk``.
 
-14.2 Protocol models
+The assertions in the RTL check the eight-cycle bound on each donation,
+that every steal request is answered within eight cycles whether or not the
+lane is still enabled, and the protocol invariants of the top's units.  They
+start once the synchronised reset has been held for four cycles, because
+gate-level runs start every flop at random.
+
+14.2 Throughput
+---------------
+
+The workload table has a mean walk of four nodes, with one probe in twenty on
+a 32-node chain.  The workload run sends its pool of 2,048 probes 49 times
+(100,352 probes), with the source never idle and the sink always ready.  The
+1,024 tags in flight can absorb a shortfall of the lanes for thousands of
+cycles, so the accepted rate alone could read 1.0 on a short run with lanes
+at 0.9 probes per cycle.  The run is therefore long against that storage,
+and the results are measured as well.  The result window runs from the cycle
+in which the result of the first tenth of the probes leaves to the
+acceptance of the last probe.  The run prints the figures in the following
+table.
+
+.. table:: Workload figures and rules
+
+   ==================  ========================================================  ==============
+   figure              definition                                                rule
+   ==================  ========================================================  ==============
+   probes_per_cycle    accepted probes over the cycles from the first to the     at least 1.0
+                       last accepted probe
+   result_rate         results sent over the cycles of the result window         at least 0.999
+   backlog_growth      mean probes in flight over the last tenth of the result   at most 16
+                       window, less the mean over its first tenth
+   in_flight_peak      most probes in flight in the result window                reported
+   mean_walk           node reads per probe, from the counters                   reported
+   steals              donations, from the counters                              reported
+   ==================  ========================================================  ==============
+
+The backlog rule is the tighter of the two on the results.  The two tenths
+are about 81,000 cycles apart, so a shortfall of 0.02% in the lanes would
+grow the backlog by 16 probes between them.  In Verilator the run takes
+about 3 s on the RTL and about 6 s with the four lanes as synthesised
+netlists.
+
+14.3 Protocol models
 --------------------
 
 The steal and reorder protocol is model-checked in Murphi before its RTL.  One
@@ -564,7 +621,7 @@ results are given in Riobamba-JPB protocol models.  A finding that changes
 this specification is entered in the section that it changes, and none has
 been entered yet.
 
-14.3 Sign-off
+14.4 Sign-off
 -------------
 
 Sign-off runs the installed ``signoff`` command on the lane and then on the
@@ -574,7 +631,7 @@ catch 26 of 30 mutants over all modules and 14 of 20 in control logic, and
 all runs together must cover 90% of the RTL's lines and branches from RTL
 freeze on.  All runs must also pass on the synthesised and final netlists.
 
-14.4 Project scripts
+14.5 Project scripts
 --------------------
 
 The project's own scripts cover what ``signoff`` does not measure:
@@ -591,7 +648,7 @@ The project's own scripts cover what ``signoff`` does not measure:
 ====================
 
 The figures in this section are filled from the runs named in the table.
-None of them has been run yet.
+A figure that has not been measured yet is marked not run.
 
 .. table:: Measured results
 
@@ -604,7 +661,9 @@ None of them has been run yet.
    top outline                     340 x 230 um      not run   top floorplan
    chain-walk loop slack           0 ps or more      not run   lane sign-off, slow corner
    spine congestion                about 51%         not run   top global route
-   probes per cycle                1.0 or more       not run   +test=workload
+   probes per cycle                1.0 or more       1.0000    +test=workload, RTL
+   results per cycle               0.999 or more     1.00000   +test=workload, RTL
+   backlog growth                  16 at most        0.00      +test=workload, RTL
    SLVT share, lane and top        32% at most       not run   cell records of each level
    static IR drop, lane and top    1.0%, 2.0%        not run   lane and top sign-off
    ==============================  ================  ========  ==========================

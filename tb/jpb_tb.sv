@@ -65,12 +65,23 @@ module jpb_tb;
   localparam int SINK_PATTERN = 3;
 
   localparam real SAMPLE_LEAD_NS   = 0.02;
+  localparam real EDGE_CLEAR_NS    = 0.05;
   localparam real RESET_LENGTH_NS  = 40.0;
+  localparam int  SWEEP_PHASES     = 16;
   localparam int  RISE_CLEAR_EDGES = 128;
   localparam int  WATCHDOG_CYCLES  = 6000;
   localparam int  DRAIN_CYCLES     = 60000;
   localparam int  ACK_CYCLES       = 1000;
   localparam real RUN_LIMIT_NS     = 600000.0;
+
+  // workload run and its throughput rules: 49 passes over the pool of 2,048
+  // probes keep the mean walk at exactly four nodes
+  localparam int  WORKLOAD_PASSES    = 49;
+  localparam real RESULT_RATE_MIN    = 0.999;
+  localparam real BACKLOG_GROWTH_MAX = 16.0;
+
+  // long walks that leave about 40 probes queued in each lane
+  localparam int  DEEP_PROBES = 320;
 
   // ==========================================================================
   // Design under test
@@ -156,17 +167,20 @@ module jpb_tb;
   event core_sample;
   event cfg_sample;
   real  last_cfg_rise_ns;
+  real  last_core_rise_ns;
 
   initial begin
     core_period_ns = 1.25;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.25;
+    last_core_rise_ns = 0.0;
     core_clk = 1'b0;
     forever begin
       #(core_period_ns / 2.0 - SAMPLE_LEAD_NS);
       -> core_sample;
       #(SAMPLE_LEAD_NS);
       core_clk = 1'b1;
+      last_core_rise_ns = $realtime;
       #(core_period_ns / 2.0);
       core_clk = 1'b0;
     end
@@ -391,37 +405,47 @@ module jpb_tb;
     real since;
     forever begin
       since = $realtime - last_cfg_rise_ns;
-      if (since > 0.05 && cfg_period_ns - since > SAMPLE_LEAD_NS + 0.05)
+      if (since > EDGE_CLEAR_NS && cfg_period_ns - since > SAMPLE_LEAD_NS + EDGE_CLEAR_NS)
         break;
       #0.1;
     end
   endtask
 
-  // Reset pins change while core_clk is low, clear of every cfg_clk edge.
-  task automatic core_clock_low_phase();
-    real offset;
+  // Whether a pin change ahead_ns from now is clear of the clock's edges.
+  function automatic bit clear_of_edges(input real ahead_ns, input real last_rise_ns, input real period_ns);
     real phase;
+    phase = $realtime + ahead_ns - last_rise_ns;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    return phase > EDGE_CLEAR_NS && period_ns - phase > SAMPLE_LEAD_NS + EDGE_CLEAR_NS;
+  endfunction
+
+  // Wait for a slot in which a reset pin can fall now and rise exactly
+  // length_ns later, both changes clear of every edge of either clock.
+  task automatic reset_slot(input real length_ns);
     forever begin
-      @(negedge core_clk);
-      offset = real'($urandom_range(50, 550)) / 1000.0;
-      phase = $realtime + offset - last_cfg_rise_ns;
-      if (phase >= cfg_period_ns)
-        phase = phase - cfg_period_ns;
-      if (phase > 0.05 && cfg_period_ns - phase > SAMPLE_LEAD_NS + 0.05) begin
-        #(offset);
+      if (clear_of_edges(0.0, last_core_rise_ns, core_period_ns)
+          && clear_of_edges(length_ns, last_core_rise_ns, core_period_ns)
+          && clear_of_edges(0.0, last_cfg_rise_ns, cfg_period_ns)
+          && clear_of_edges(length_ns, last_cfg_rise_ns, cfg_period_ns))
         break;
-      end
+      #0.1;
     end
+  endtask
+
+  // A random point while core_clk is low, where a reset slot is sought.
+  task automatic core_clock_low_phase();
+    @(negedge core_clk);
+    #(real'($urandom_range(50, 550)) / 1000.0);
   endtask
 
   task automatic pulse_resets(input bit core, input bit cfg, input real length_ns);
     core_clock_low_phase();
+    reset_slot(length_ns);
     if (core)
       core_rst_n = 1'b0;
     if (cfg)
       cfg_rst_n = 1'b0;
     #(length_ns);
-    core_clock_low_phase();
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   endtask
@@ -1120,6 +1144,57 @@ module jpb_tb;
     reg_write(ADDR_LANE_ENABLE, enable);
   endtask
 
+  // Resets of exactly the minimum length, falling at SWEEP_PHASES points
+  // spread over the cfg_clk period.  A probe waits from the first cycle after
+  // each reset, and a LANE_ENABLE read from within the reset (even steps) or
+  // from its release (odd steps).  The lane idle bits then show which enables
+  // the core took over.
+  task automatic reset_sweep(input bit core, input bit cfg);
+    logic [31:0] enable;
+    logic [31:0] status;
+    int          ticket;
+    for (int step = 0; step < SWEEP_PHASES; step++) begin
+      enable = 32'(step % 14 + 1);
+      reg_write(ADDR_LANE_ENABLE, enable);
+      if (!table_loaded)
+        load_table(TABLE_DIRECTED);
+      source_idle_percent = 10;
+      set_sink(SINK_RANDOM, 70);
+      random_traffic(TABLE_DIRECTED, 60, CLASS_ANY);
+      core_cycles($urandom_range(20, 60));
+      source_idle_percent = 0;
+
+      @(posedge cfg_clk);
+      #((real'(step) + 0.25) * cfg_period_ns / real'(SWEEP_PHASES));
+      reset_slot(RESET_LENGTH_NS);
+      $display("reset sweep: step %0d falls %0.3f ns after a cfg_clk edge, %0.3f ns after a core_clk edge", step,
+               $realtime - last_cfg_rise_ns, $realtime - last_core_rise_ns);
+      if (core)
+        core_rst_n = 1'b0;
+      if (cfg)
+        cfg_rst_n = 1'b0;
+      #(RESET_LENGTH_NS - 3.0);
+      send_pool(TABLE_DIRECTED, CLASS_SINGLE);
+      if (step % 2 == 0)
+        ticket = reg_post(1'b0, ADDR_LANE_ENABLE, 0);
+      #(3.0);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      if (step % 2 == 1)
+        ticket = reg_post(1'b0, ADDR_LANE_ENABLE, 0);
+
+      reg_wait(ticket);
+      set_sink(SINK_READY, 100);
+      drain("reset sweep");
+      core_cycles(60);
+      reg_read(ADDR_STATUS, status);
+      if (status[3:0] != shadow_lane_enable[3:0])
+        fail($sformatf("reset sweep step %0d: lane idle %01x after the reset, expected the enables %01x", step,
+                       status[3:0], shadow_lane_enable[3:0]));
+    end
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+  endtask
+
   // Status and counter snapshots under traffic, each held to its range.
   task automatic poll_counters(input int count);
     for (int index = 0; index < count; index++)
@@ -1135,22 +1210,59 @@ module jpb_tb;
   // Runs
   // ==========================================================================
 
-  // Sustained stream: source never idle, sink always ready.
+  // Sustained stream: source never idle, sink always ready.  The accepted
+  // rate alone can read 1.0 while slow lanes fill 1,024 tags, so results
+  // must also leave at one per cycle after start-up, with no growing backlog.
   task automatic run_workload();
     logic [31:0] node_reads;
     logic [31:0] probes;
     logic [31:0] steals;
+    int          total;
     real         rate;
+    int          backlog[$];
+    longint      result_start_cycle;
+    int          result_start_count;
+    real         result_rate;
+    int          tenth;
+    real         first_tenth;
+    real         last_tenth;
+    int          peak;
     power_on();
     load_table(TABLE_WORKLOAD);
     set_sink(SINK_READY, 100);
     source_idle_percent = 0;
     window_open = 1'b0;
     window_probes = 0;
-    for (int pass = 0; pass < 4; pass++)
+    total = WORKLOAD_PASSES * pool_size[TABLE_WORKLOAD];
+    for (int pass = 0; pass < WORKLOAD_PASSES; pass++)
       for (int index = 0; index < pool_size[TABLE_WORKLOAD]; index++)
         send_probe(pool_mem[TABLE_WORKLOAD][index][31:0]);
+
+    // results and probes in flight, from the result of the first tenth of
+    // the probes to the acceptance of the last
+    while (results_since_reset < total / 10)
+      @(core_sample);
+    result_start_cycle = core_cycle;
+    result_start_count = results_since_reset;
+    while (accepted_since_reset < total) begin
+      @(core_sample);
+      backlog.push_back(expected_q.size());
+    end
+    result_rate = real'(results_since_reset - result_start_count) / real'(core_cycle - result_start_cycle);
+    tenth = backlog.size() / 10;
+    first_tenth = 0.0;
+    last_tenth = 0.0;
+    peak = 0;
+    for (int index = 0; index < backlog.size(); index++) begin
+      if (index < tenth)
+        first_tenth += real'(backlog[index]) / real'(tenth);
+      if (index >= backlog.size() - tenth)
+        last_tenth += real'(backlog[index]) / real'(tenth);
+      if (backlog[index] > peak)
+        peak = backlog[index];
+    end
     drain("workload");
+
     rate = real'(window_probes) / real'(last_probe_cycle - first_probe_cycle + 1);
     core_cycles(40);
     reg_read(ADDR_NODE_READ_COUNT, node_reads);
@@ -1159,9 +1271,19 @@ module jpb_tb;
     check_quiet();
     $display("workload: %0d probes in %0d cycles, table walk %0.3f nodes per probe", window_probes,
              last_probe_cycle - first_probe_cycle + 1, real'(walk_sum_since_reset) / real'(accepted_since_reset));
+    $display("workload: %0.1f probes in flight on average over the first tenth of the result window, %0.1f over the last",
+             first_tenth, last_tenth);
     if (rate < 1.0)
       fail($sformatf("%0.4f probes per cycle on the workload table, below one per cycle", rate));
+    if (result_rate < RESULT_RATE_MIN)
+      fail($sformatf("%0.5f results per cycle after start-up, below %0.3f", result_rate, RESULT_RATE_MIN));
+    if (last_tenth - first_tenth > BACKLOG_GROWTH_MAX)
+      fail($sformatf("probes in flight grew from %0.1f to %0.1f on average over the result window", first_tenth,
+                     last_tenth));
     $display("FIGURE probes_per_cycle %0.4f", rate);
+    $display("FIGURE result_rate %0.5f", result_rate);
+    $display("FIGURE backlog_growth %0.2f", last_tenth - first_tenth);
+    $display("FIGURE in_flight_peak %0d", peak);
     $display("FIGURE mean_walk %0.4f", (probes == 0) ? 0.0 : real'(node_reads) / real'(probes));
     $display("FIGURE steals %0d", steals);
 
@@ -1439,6 +1561,55 @@ module jpb_tb;
     check_quiet();
   endtask
 
+  // Lane 2 is disabled (0xF to 0xB) with about 40 long walks queued and the
+  // sink stalled, then in rounds while it steals from the deep queues of the
+  // other lanes, so that most disables meet a donation on its way to it.  It
+  // must finish all it holds, every tag must retire in order, and a load
+  // beat behind this traffic must still pass the barrier.
+  task automatic disable_busy_lane();
+    logic [31:0] steals_before;
+    logic [31:0] steals_after;
+    int          target;
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+    load_table(TABLE_WORKLOAD);
+    source_idle_percent = 0;
+    set_sink(SINK_STALL, 0);
+    watchdog_pause = 1'b1;
+    target = accepted_since_reset + DEEP_PROBES;
+    random_traffic(TABLE_WORKLOAD, DEEP_PROBES, CLASS_WORKLOAD_LONG);
+    wait_accepted(target, 4 * DEEP_PROBES, "long walks for a deep queue");
+    reg_write(ADDR_LANE_ENABLE, 32'hB);
+    random_traffic(TABLE_WORKLOAD, 200, CLASS_ANY);
+    core_cycles(400);
+    set_sink(SINK_READY, 100);
+    watchdog_pause = 1'b0;
+    drain("lane 2 disabled with a deep queue");
+
+    reg_write(ADDR_QUEUE_THRESHOLD, 1);
+    reg_read(ADDR_STEAL_COUNT, steals_before);
+    for (int round = 0; round < 4; round++) begin
+      target = accepted_since_reset + DEEP_PROBES;
+      random_traffic(TABLE_WORKLOAD, DEEP_PROBES, CLASS_WORKLOAD_LONG);
+      wait_accepted(target, 4 * DEEP_PROBES, "long walks for lanes 0, 1 and 3");
+      for (int trial = 0; trial < 4; trial++) begin
+        reg_write(ADDR_LANE_ENABLE, 32'hF);
+        core_cycles($urandom_range(5, 60));
+        reg_write(ADDR_LANE_ENABLE, 32'hB);
+      end
+    end
+    random_traffic(TABLE_WORKLOAD, 40, CLASS_WORKLOAD_LONG);
+    send_table(TABLE_DIRECTED, 1'b1, 0);
+    random_traffic(TABLE_DIRECTED, 200, CLASS_ANY);
+    drain("load barrier behind a disabled lane");
+    reg_read(ADDR_STEAL_COUNT, steals_after);
+    $display("lanes: %0d donations while lane 2 was enabled in 16 short spells", steals_after - steals_before);
+    if (steals_after - steals_before < 16)
+      fail($sformatf("only %0d donations in 16 spells of lane 2 stealing from deep queues", steals_after - steals_before));
+    reg_write(ADDR_QUEUE_THRESHOLD, 8);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+    check_quiet();
+  endtask
+
   // Lane enables changed under traffic, then all lanes off.
   task automatic run_lanes();
     logic [31:0] status;
@@ -1464,6 +1635,8 @@ module jpb_tb;
       end
     join
     drain("lane enables under traffic");
+    disable_busy_lane();
+    load_table(TABLE_DIRECTED);
 
     // every lane off while probes are in flight: the held work still finishes
     random_traffic(TABLE_DIRECTED, 300, CLASS_ANY);
@@ -1541,15 +1714,16 @@ module jpb_tb;
       // Two probes and a request wait from the first cycle after the reset,
       // so that tags 0 and 1 retire straight after the reorder-buffer clear.
       core_clock_low_phase();
+      reset_slot(RESET_LENGTH_NS);
       core_rst_n = 1'b0;
       #(RESET_LENGTH_NS - 3.0);
-      wait (source_q.size() == 0);
+      if (source_q.size() != 0)
+        fail($sformatf("%0d beats still wait 3 ns before the end of a core reset", source_q.size()));
       send_pool(TABLE_DIRECTED, CLASS_SINGLE);
       send_pool(TABLE_DIRECTED, CLASS_SINGLE);
       if (round % 2 == 0)
         ticket = reg_post(1'b0, ADDR_QUEUE_THRESHOLD, 0);
       #(3.0);
-      core_clock_low_phase();
       core_rst_n = 1'b1;
       if (round % 2 == 1) begin
         @(negedge cfg_clk);
@@ -1575,6 +1749,8 @@ module jpb_tb;
       load_table(TABLE_DIRECTED);
     end
     random_traffic(TABLE_DIRECTED, 300, CLASS_ANY);
+    check_quiet();
+    reset_sweep(1'b1, 1'b0);
     check_quiet();
   endtask
 
@@ -1606,10 +1782,9 @@ module jpb_tb;
       else
         ticket = reg_post(1'b0, (round % 3 == 0) ? ADDR_STATUS : ADDR_QUEUE_THRESHOLD, 0);
       #(cfg_period_ns * round / 2.0 + real'($urandom_range(100, 4000)) / 1000.0);
-      away_from_cfg_edge();
+      reset_slot(RESET_LENGTH_NS);
       cfg_rst_n = 1'b0;
       #(RESET_LENGTH_NS);
-      away_from_cfg_edge();
       cfg_rst_n = 1'b1;
       @(negedge cfg_clk);
       waiting = reg_post(1'b0, ADDR_LANE_ENABLE, 0);
@@ -1622,6 +1797,8 @@ module jpb_tb;
       drain("traffic across cfg reset");
       check_quiet();
     end
+    reset_sweep(1'b0, 1'b1);
+    check_quiet();
   endtask
 
   // Both resets together from a random state, then a core reset in each cycle
@@ -1684,6 +1861,8 @@ module jpb_tb;
       random_traffic(TABLE_DIRECTED, 40, CLASS_ANY);
       check_quiet();
     end
+    reset_sweep(1'b1, 1'b1);
+    check_quiet();
   endtask
 
   // Every register, reserved addresses, thresholds and counters.

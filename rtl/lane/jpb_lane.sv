@@ -442,6 +442,22 @@ module jpb_lane
 
   // ---------------------------------------------------------------- steal bound
 
+  // Assertions start once the reset has been held for four cycles, which
+  // covers the input registers and the top's registers that feed them.
+  // Every flop starts at random in gate-level runs, so only this counter is
+  // given a start value.
+  logic [2:0] reset_cycles;
+  logic       checking;
+
+  initial reset_cycles = 3'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!checking)
+      reset_cycles <= (reset_cycles + 3'd1) & {3{reset}};
+  end
+
+  assign checking = reset_cycles == 3'd4;
+
   // Cycles since stl_req left.  Only the assertions read this counter, so it
   // leaves no logic once synthesis drops them.
   logic [3:0] steal_age;
@@ -456,13 +472,20 @@ module jpb_lane
   // Donated work issues its first node read in the next cycle, at most eight
   // cycles after the request.
   always_ff @(posedge core_clk) begin
-    if (|load_donated)
+    if (!reset && checking && |load_donated)
+      assert (steal_age < 4'd8);
+  end
+
+  // Every request is answered within the bound, by a donation or a no-work
+  // reply, whether or not the lane is still enabled.
+  always_ff @(posedge core_clk) begin
+    if (!reset && checking && |reserved && !stl_req)
       assert (steal_age < 4'd8);
   end
 
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_first_read
     always_ff @(posedge core_clk) begin
-      if (|first_bank[walker])
+      if (!reset && checking && |first_bank[walker])
         assert (issue[walker]);
     end
   end

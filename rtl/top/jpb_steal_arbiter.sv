@@ -107,8 +107,24 @@ module jpb_steal_arbiter
     end
   end
 
+  // Assertions start once a reset has been held for four cycles, which
+  // covers the lanes' own reset register and the registers between the
+  // levels.  Every flop starts at random in gate-level runs, so only this
+  // counter is given a start value.
+  logic [2:0] reset_cycles;
+  logic       checking;
+
+  initial reset_cycles = 3'd0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n)
+    if (!checking)
+      reset_cycles <= (reset_cycles + 3'd1) & {3{!rst_n}};
+  end
+
+  assign checking = reset_cycles == 3'd4;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checking)
       assert ((stl_reply & ~donating) == '0);
   end
 

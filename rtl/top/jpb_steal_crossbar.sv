@@ -72,9 +72,25 @@ module jpb_steal_crossbar
     assign stl_in_work[thief] = work;
   end
 
+  // Assertions start once a reset has been held for four cycles, which
+  // covers the lanes' own reset register and the registers between the
+  // levels.  Every flop starts at random in gate-level runs, so only this
+  // counter is given a start value.
+  logic [2:0] reset_cycles;
+  logic       checking;
+
+  initial reset_cycles = 3'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!checking)
+      reset_cycles <= (reset_cycles + 3'd1) & {3{!rst_n}};
+  end
+
+  assign checking = reset_cycles == 3'd4;
+
   // A thief has one request outstanding, so at most one reply is on its way.
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       for (int thief = 0; thief < LANES; thief++)
         assert ($countones({arbiter_nowork[thief], route[thief] & (stl_don_valid | stl_don_nowork)}) <= 1);
     end
