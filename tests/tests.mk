@@ -1,0 +1,119 @@
+# ============================================================================
+# tests.mk : scan shift and four-state simulations
+# ============================================================================
+
+# Netlists default to the flow's final ones. Any stitched netlist can be
+# given instead, for example SCAN_LANE_NETLIST=OUT/layout/final.v. A missing
+# netlist, a tool error or a time-out fails the target.
+
+SCAN_LANE_NETLIST ?= $(BUILD)/jpb_lane/jpb_lane.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/jpb/jpb.v
+SCAN_BUILD        ?= $(BUILD)/scan
+SCAN_TIMEOUT      ?= 1800
+SCAN_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------- models
+# Kit cells are modelled from the slow-corner Liberty, macros by the
+# project's own models.
+SCAN_NLDM         := $(SCAN_PLATFORM)/lib/NLDM
+SCAN_LIBERTY      := $(foreach vt,RVT LVT SLVT,$(SCAN_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(SCAN_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(SCAN_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(SCAN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                       $(SCAN_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LANE_MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_256x32.v
+TOP_MACRO_MODELS  := $(LANE_MACRO_MODELS) tb/macros/fakeregfile_128x64.v
+
+# ---------------------------------------------------------------- chains
+# Domains and lanes of the chains as the interface fixes them, and the
+# length limit of the flow settings.
+SCAN_CHAIN_MAX    := $(shell sed -n 's/^export SCAN_CHAIN_MAX *= *//p' flow/jpb_lane/config.mk)
+LANE_DOMAINS      := core_clk:0-5
+TOP_DOMAINS       := core_clk:0-30 cfg_clk:31
+TOP_LANES         := u_lane0:0-5 u_lane1:6-11 u_lane2:12-17 u_lane3:18-23
+SCAN_SHIFT        := $(PYTHON) tests/scan/scan_shift.py --liberty $(SCAN_LIBERTY) \
+                       --max-length $(SCAN_CHAIN_MAX) --timeout $(SCAN_TIMEOUT)
+FOUR_STATE        := $(PYTHON) tests/scan/four_state.py --timeout $(SCAN_TIMEOUT)
+
+.PHONY: scan-shift-lane scan-shift-top four-state-rtl four-state-lane four-state-top \
+        check-scan-fault check-four-state-fault
+
+# ---------------------------------------------------------------- scan shift
+scan-shift-lane:
+	@$(SCAN_SHIFT) --name $@ --top jpb_lane --bench tests/scan/scan_lane_tb.sv \
+	  --netlist $(SCAN_LANE_NETLIST) --macros $(LANE_MACRO_MODELS) \
+	  --domains "$(LANE_DOMAINS)" --out $(SCAN_BUILD)/$@
+
+scan-shift-top:
+	@$(SCAN_SHIFT) --name $@ --top jpb --bench tests/scan/scan_top_tb.sv \
+	  --netlist $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) --macros $(TOP_MACRO_MODELS) \
+	  --domains "$(TOP_DOMAINS)" --children "$(TOP_LANES)" --async-ports "core_rst_n cfg_rst_n" \
+	  --out $(SCAN_BUILD)/$@
+
+# ---------------------------------------------------------------- four-state
+four-state-rtl:
+	@$(FOUR_STATE) --name $@ --bench tests/scan/four_state_tb.sv --design designs/jpb.json \
+	  --macros $(TOP_MACRO_MODELS) --out $(SCAN_BUILD)/$@
+
+four-state-lane:
+	@$(FOUR_STATE) --name $@ --bench tests/scan/four_state_lane_tb.sv --top jpb_lane \
+	  --netlist $(SCAN_LANE_NETLIST) --liberty $(SCAN_LIBERTY) --macros $(LANE_MACRO_MODELS) \
+	  --out $(SCAN_BUILD)/$@
+
+four-state-top:
+	@$(FOUR_STATE) --name $@ --bench tests/scan/four_state_tb.sv --top jpb \
+	  --netlist $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  --macros $(TOP_MACRO_MODELS) --out $(SCAN_BUILD)/$@
+
+# ---------------------------------------------------------------- fault runs
+# Each passes only when its check fails on every broken input, for the
+# expected reason.
+SCAN_FAULT        := $(SCAN_BUILD)/fault
+SCAN_FAULTS       := open bypass gate clock
+
+check-scan-fault:
+	@mkdir -p $(SCAN_FAULT)
+	@for fault in $(SCAN_FAULTS); do \
+	  $(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_LANE_NETLIST) --top jpb_lane --liberty $(SCAN_LIBERTY) \
+	    --chain 2 --fault $$fault --out $(SCAN_FAULT)/lane_$$fault.v > $(SCAN_FAULT)/break_$$fault.log 2>&1 \
+	    || { echo "$@: FAIL the $$fault netlist was not written (see $(SCAN_FAULT)/break_$$fault.log)"; exit 1; }; \
+	  if $(SCAN_SHIFT) --name $$fault --top jpb_lane --bench tests/scan/scan_lane_tb.sv \
+	    --netlist $(SCAN_FAULT)/lane_$$fault.v --macros $(LANE_MACRO_MODELS) --domains "$(LANE_DOMAINS)" \
+	    --out $(SCAN_FAULT)/$$fault > $(SCAN_FAULT)/$$fault.log 2>&1; \
+	  then echo "$@: FAIL scan shift passed the $$fault fault"; exit 1; fi; \
+	done
+	@if $(PYTHON) tests/scan/scan_shift.py --liberty $(SCAN_LIBERTY) --max-length 300 --trace-only \
+	  --name limit --top jpb_lane --bench tests/scan/scan_lane_tb.sv --netlist $(SCAN_LANE_NETLIST) \
+	  --domains "$(LANE_DOMAINS)" --out $(SCAN_FAULT)/limit > $(SCAN_FAULT)/limit.log 2>&1; \
+	  then echo "$@: FAIL the chain trace passed chains over a limit of 300"; exit 1; fi
+	@grep -q 'chain 2 is open after' $(SCAN_FAULT)/open/report.txt \
+	  && grep -q 'chain 2 FAIL' $(SCAN_FAULT)/open/report.txt \
+	  || { echo "$@: FAIL the open SI was not found by trace and simulation"; exit 1; }
+	@grep -q 'chain 2 forks after' $(SCAN_FAULT)/bypass/report.txt \
+	  && grep -q 'simulated chain 2: length [0-9]*, inverted 1' $(SCAN_FAULT)/bypass/report.txt \
+	  || { echo "$@: FAIL the bypassed flop was not found by trace and simulation"; exit 1; }
+	@grep -q 'is not driven by scan_en' $(SCAN_FAULT)/gate/report.txt \
+	  && grep -q 'chain [0-9]* FAIL' $(SCAN_FAULT)/gate/report.txt \
+	  || { echo "$@: FAIL the clock gate held off in shift was not found by trace and simulation"; exit 1; }
+	@grep -q 'chain 2 mixes clocks' $(SCAN_FAULT)/clock/report.txt \
+	  && grep -q 'chain 2 FAIL' $(SCAN_FAULT)/clock/report.txt \
+	  || { echo "$@: FAIL the flop on another clock was not found by trace and simulation"; exit 1; }
+	@grep -q 'the limit is 300' $(SCAN_FAULT)/limit/report.txt \
+	  || { echo "$@: FAIL the chain length limit was not applied"; exit 1; }
+	@echo "$@: PASS scan shift failed on an open SI, a bypassed flop, a gate held off, a second clock and a lower length limit"
+
+check-four-state-fault:
+	@mkdir -p $(SCAN_FAULT)
+	@if $(FOUR_STATE) --name rtl --bench tests/scan/four_state_tb.sv --design designs/jpb.json \
+	  --macros $(TOP_MACRO_MODELS) --force-x four_state_tb.dut.u_ingress.ready_q \
+	  --out $(SCAN_FAULT)/four_state_rtl > $(SCAN_FAULT)/four_state_rtl.log 2>&1; \
+	  then echo "$@: FAIL four-state passed with s_probe_tready's flop held at X"; exit 1; fi
+	@grep -q 'FAIL s_probe_tready is x at' $(SCAN_FAULT)/four_state_rtl.log \
+	  || { echo "$@: FAIL the RTL run did not fail on s_probe_tready"; exit 1; }
+	@if $(FOUR_STATE) --name lane --bench tests/scan/four_state_lane_tb.sv --top jpb_lane \
+	  --netlist $(SCAN_LANE_NETLIST) --liberty $(SCAN_LIBERTY) --macros $(LANE_MACRO_MODELS) \
+	  --force-driver res_valid --out $(SCAN_FAULT)/four_state_lane > $(SCAN_FAULT)/four_state_lane.log 2>&1; \
+	  then echo "$@: FAIL four-state passed with res_valid's flop held at X"; exit 1; fi
+	@grep -q 'FAIL res_valid is unknown at' $(SCAN_FAULT)/four_state_lane.log \
+	  || { echo "$@: FAIL the lane netlist run did not fail on res_valid"; exit 1; }
+	@echo "$@: PASS four-state failed with a control flop held at X, in the RTL and in the lane netlist"
