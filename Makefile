@@ -8,13 +8,14 @@ THREADS      ?= 8
 PYTHON       ?= python3
 export BUILD THREADS PYTHON
 
-.PHONY: all ci ci-function ci-cells ci-early signoff clean
+.PHONY: all ci ci-function ci-cells ci-early signoff signoff-lane signoff-top check-floorplan-final clean
 
 all: handoff
 
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include tests/tests.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command.  Each step stops the run on a failure.
@@ -24,7 +25,7 @@ ci: ci-function ci-cells ci-place check-place-fault check-floorplan-fault ci-ear
 	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/jpb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/jpb-function
+	signoff run signoff/jpb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb-function
 	signoff run signoff/jpb_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/jpb_lane-function
 
 ci-cells: check-cells-fault cells-record
@@ -35,3 +36,29 @@ ci-early: $(BUILD)/jpb_lane/5_global_place.odb $(BUILD)/jpb/synth.v
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------- sign-off
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# then the project's own scripts. Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift-lane scan-shift-top \
+                 four-state-rtl four-state-top check-floorplan-final
+
+signoff: handoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-lane:
+	signoff run signoff/jpb_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jpb_lane
+
+signoff-top:
+	signoff run signoff/jpb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jpb
+
+check-floorplan-final: $(BUILD)/jpb_lane/final.odb $(BUILD)/jpb/final.odb
+	$(CHECK_FLOORPLAN) jpb_lane $(BUILD)/jpb_lane/final.odb
+	$(CHECK_FLOORPLAN) jpb $(BUILD)/jpb/final.odb

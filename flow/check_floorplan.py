@@ -299,6 +299,7 @@ else:
 # ---------------------------------------------------------------- scan
 scan_port = block.findBTerm(config["SCAN_ENABLE_PORT"])
 async_ports = set(config["ASYNC_RESET_PORTS"].split())
+kept_names = config.get("SCAN_KEPT_NAMES", "").split()
 
 
 def source_port(net, depth=12):
@@ -326,29 +327,50 @@ for inst in block.getInsts():
             open_inputs += 1
     elif name.startswith(("DFF", "SDFL")):
         plain += 1
-        if source_port(inst.findITerm("D").getNet()) not in async_ports:
+        named = any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in kept_names)
+        if not named and source_port(inst.findITerm("D").getNet()) not in async_ports:
             fail(f"flop {inst.getName()} ({name}) is not a scan flop")
 check(plain == int(config["SCAN_KEPT_FLOPS"]),
-      f"{plain} plain flops, {config['SCAN_KEPT_FLOPS']} reset synchroniser first stages expected")
+      f"{plain} plain flops, {config['SCAN_KEPT_FLOPS']} synchroniser first stages expected")
 check(wrong_enable == 0, f"{wrong_enable} scan flops whose SE is not driven from {scan_port.getName()}")
 print(f"scan: {scan_flops} scan flops, {plain} synchroniser first stages kept plain, SE from {scan_port.getName()}")
 
 
+def clock_port(net, depth=24):
+    """Clock port behind a clock net, through buffers and clock gates."""
+    while net is not None and depth > 0:
+        for port in net.getBTerms():
+            return port.getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        cell = drivers[0].getInst()
+        name = cell.getMaster().getName()
+        if name.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif REPEATER.match(name):
+            net = [term for term in cell.getITerms() if term.isInputSignal()][0].getNet()
+        else:
+            return None
+        depth -= 1
+    return None
+
+
 def trace_chain(port):
     """Flops from a scan output back to its scan input, or None if broken."""
-    length = 0
+    members = []
     net = port.getNet()
     for _ in range(100000):
         if net is None:
             return None
         if any(term.getName().startswith("scan_in[") for term in net.getBTerms()):
-            return length
+            return members
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
         if len(drivers) != 1:
             return None
         cell = drivers[0].getInst()
         if cell.getMaster().getName().startswith("SDFH"):
-            length += 1
+            members.append(cell)
             net = cell.findITerm("SI").getNet()
         elif REPEATER.match(cell.getMaster().getName()):
             net = [term for term in cell.getITerms() if term.isInputSignal()][0].getNet()
@@ -363,13 +385,18 @@ else:
     check(open_inputs == 0, f"{open_inputs} of {scan_flops} scan inputs open")
     on_chains = 0
     for entry in config["SCAN_CHAINS"].split():
-        first, last = (int(value) for value in entry.split(":")[1].split("-"))
+        domain, span = entry.split(":")
+        first, last = (int(span.split("-")[0]), int(span.split("-")[-1]))
         for chain in range(first, last + 1):
-            length = trace_chain(block.findBTerm(f"scan_out[{chain}]"))
-            if check(length is not None, f"scan chain {chain} is broken"):
-                check(length <= int(config["SCAN_CHAIN_MAX"]),
-                      f"scan chain {chain} has {length} flops, at most {config['SCAN_CHAIN_MAX']}")
-                on_chains += length
+            members = trace_chain(block.findBTerm(f"scan_out[{chain}]"))
+            if check(members is not None, f"scan chain {chain} is broken"):
+                check(len(members) <= int(config["SCAN_CHAIN_MAX"]),
+                      f"scan chain {chain} has {len(members)} flops, at most {config['SCAN_CHAIN_MAX']}")
+                foreign = [inst.getName() for inst in members if clock_port(inst.findITerm("CLK").getNet()) != domain]
+                check(not foreign, f"scan chain {chain} ({domain}) holds {len(foreign)} flops of another clock, "
+                      f"first {foreign[:1]}")
+                print(f"scan: chain {chain} ({domain}) {len(members)} flops")
+                on_chains += len(members)
     check(on_chains == scan_flops, f"{on_chains} of {scan_flops} scan flops on the chains")
     print(f"scan: {on_chains} flops on the chains")
 

@@ -1,10 +1,22 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement stages
+# flow.mk : synthesis, layout stages and hand-off views
 # ============================================================================
-
-# Routing and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are
-# not built yet, so the default target stops at the placed databases.
-handoff: place-top abstract-lane cells-record
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/flat/flat.mk
+
+# ---------------------------------------------------------------- hand-off
+# GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC of both levels.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_DIR)/final.gds $(LANE_VIEWS) $(TOP_VIEWS) cells-record cells-record-layout
+	for level in jpb_lane jpb; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.v $(BUILD)/$$level/$$level.spef $(BUILD)/$$level/$$level.def $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp runs/cell_record.csv flow/cells/approved_cells.py $(HANDOFF)/
+	@echo "handoff: views of both levels in $(HANDOFF)"

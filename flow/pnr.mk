@@ -32,13 +32,17 @@ export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export SLOW_LIBS     = $(call kit_libs,SS)
 export FAST_LIBS     = $(call kit_libs,FF)
+export TYP_LIBS      = $(call kit_libs,TT)
 export DONT_USE_FILE = $(DONT_USE)
 
-PNR_COMMON  = flow/pnr.mk $(PNR)/load.tcl $(PNR)/settings.py $(PNR)/stage.py $(PNR)/run.sh $(PNR)/check_log.py \
+# The stamps hold the scripts and settings that a stage reads, and the kit's
+# file lists by value, so an edit of this file alone reruns nothing.
+PNR_COMMON  = $(PNR)/load.tcl $(PNR)/settings.py $(PNR)/stage.py $(PNR)/run.sh $(PNR)/check_log.py \
               value:threads=$(THREADS) value:platform=$(PLATFORM_DIR) \
-              value:openroad=$(shell openroad -version 2>/dev/null)
+              value:openroad=$(shell openroad -version 2>/dev/null) \
+              value:libs="$(SC_LEFS) $(SLOW_LIBS) $(FAST_LIBS)"
 
-.PHONY: place-lane place-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault FORCE
+.PHONY: place-lane place-top route-lane route-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault FORCE
 FORCE:
 
 # ---------------------------------------------------------------- stages
@@ -56,13 +60,13 @@ NETLIST_jpb      := $(PNR_TOP_NETLIST)
 SDC_jpb_lane     := $(LANE_SDC)
 SDC_jpb          := $(TOP_SDC)
 REPORT_SCRIPTS   := $(PNR)/picture.tcl $(PNR)/picture.py $(PNR)/spine.tcl
-LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib
+LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib $(LANE_DIR)/jpb_lane_typ.lib
 
 $(eval $(call stage,jpb_lane,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PNR_LANE_NETLIST) $(DONT_USE)))
 $(eval $(call stage,jpb_lane,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
 $(eval $(call stage,jpb_lane,3_pdn,2_floorplan,$(PNR)/pdn_lane.tcl))
 $(eval $(call stage,jpb_lane,4_pins,3_pdn,$(PNR)/pins.py))
-$(eval $(call stage,jpb_lane,5_global_place,4_pins,$(PNR)/global_place.tcl,$(SDC_jpb_lane) $(DONT_USE)))
+$(eval $(call stage,jpb_lane,5_global_place,4_pins,$(PNR)/global_place.tcl $(PNR)/scan_stitch.py,$(SDC_jpb_lane) $(DONT_USE)))
 $(eval $(call stage,jpb_lane,6_resize,5_global_place,$(PNR)/resize.tcl,$(SDC_jpb_lane) $(DONT_USE)))
 $(eval $(call stage,jpb_lane,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jpb_lane) $(DONT_USE) $(REPORT_SCRIPTS)))
 
@@ -70,26 +74,52 @@ $(eval $(call stage,jpb,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PN
 $(eval $(call stage,jpb,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
 $(eval $(call stage,jpb,3_pdn,2_floorplan,$(PNR)/pdn_top.tcl))
 $(eval $(call stage,jpb,4_pins,3_pdn,$(PNR)/pins.py))
-$(eval $(call stage,jpb,5_global_place,4_pins,$(PNR)/global_place.tcl,$(SDC_jpb) $(DONT_USE)))
+$(eval $(call stage,jpb,5_global_place,4_pins,$(PNR)/global_place.tcl $(PNR)/scan_stitch.py,$(SDC_jpb) $(DONT_USE)))
 $(eval $(call stage,jpb,6_resize,5_global_place,$(PNR)/resize.tcl,$(SDC_jpb) $(DONT_USE)))
 $(eval $(call stage,jpb,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jpb) $(DONT_USE) $(REPORT_SCRIPTS)))
 
-# ---------------------------------------------------------------- lane views
+# ---------------------------------------------------------------- tree and routing
+ROUTE_SCRIPTS := $(PNR)/cts.tcl $(PNR)/clock_repair.tcl $(PNR)/shift_hold.tcl
+define routed
+$(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
+$(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
+$(eval $(call stage,$(1),10_detail_route,9_global_route,$(PNR)/detail_route.tcl))
+$(eval $(call stage,$(1),11_route_eco,10_detail_route,$(PNR)/route_eco.tcl))
+$(eval $(call stage,$(1),final,11_route_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(2)
+	$(PNR)/gds.sh $(1) $(2)
+endef
+
+$(eval $(call routed,jpb_lane,))
+$(eval $(call routed,jpb,$(LANE_DIR)/final.gds))
+
+# ---------------------------------------------------------------- views
 # One corner a session: with both loaded, the fast view would get the slow
 # clock-to-output.
-$(LANE_DIR)/stamps/abstract: $(SDC_jpb_lane) FORCE
-	@$(PYTHON) $(PNR)/stamp.py $@ $(PNR_COMMON) flow/jpb_lane/config.mk $(PNR)/abstract.tcl $(SDC_jpb_lane)
+define views
+$(BUILD)/$(1)/stamps/abstract: $(SDC_$(1)) FORCE
+	@$(PYTHON) $(PNR)/stamp.py $$@ $$(PNR_COMMON) flow/$(1)/config.mk $(PNR)/abstract.tcl $(SDC_$(1))
 
-$(LANE_VIEWS) &: $(LANE_DIR)/stamps/abstract $(LANE_DIR)/7_detail_place.odb
-	CORNER=SLOW EXPECT=$(LANE_DIR)/jpb_lane_slow.lib SDC_FILE=$(LANE_SDC) \
-	  $(PNR)/run.sh jpb_lane views_slow 7_detail_place $(PNR)/abstract.tcl
-	CORNER=FAST EXPECT=$(LANE_DIR)/jpb_lane_fast.lib SDC_FILE=$(LANE_SDC) \
-	  $(PNR)/run.sh jpb_lane views_fast 7_detail_place $(PNR)/abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib &: $(BUILD)/$(1)/stamps/abstract $(BUILD)/$(1)/final.odb
+	CORNER=SLOW EXPECT=$(BUILD)/$(1)/$(1)_slow.lib SDC_FILE=$(SDC_$(1)) \
+	  $(PNR)/run.sh $(1) views_slow final $(PNR)/abstract.tcl
+	CORNER=FAST EXPECT=$(BUILD)/$(1)/$(1)_fast.lib SDC_FILE=$(SDC_$(1)) \
+	  $(PNR)/run.sh $(1) views_fast final $(PNR)/abstract.tcl
+	CORNER=TYP EXPECT=$(BUILD)/$(1)/$(1)_typ.lib SDC_FILE=$(SDC_$(1)) \
+	  $(PNR)/run.sh $(1) views_typ final $(PNR)/abstract.tcl
+endef
+
+$(eval $(call views,jpb_lane))
+$(eval $(call views,jpb))
+TOP_VIEWS := $(TOP_DIR)/jpb.lef $(TOP_DIR)/jpb_slow.lib $(TOP_DIR)/jpb_fast.lib $(TOP_DIR)/jpb_typ.lib
 
 # ---------------------------------------------------------------- targets
 place-lane: $(LANE_DIR)/7_detail_place.odb
 abstract-lane: $(LANE_VIEWS)
 place-top: $(TOP_DIR)/7_detail_place.odb
+route-lane: $(LANE_DIR)/final.gds
+route-top: $(TOP_DIR)/final.gds
 
 # ---------------------------------------------------------------- checks
 CHECK_FLOORPLAN := openroad -python -exit flow/check_floorplan.py
@@ -140,5 +170,20 @@ check-place-fault: $(LANE_DIR)/5_global_place.odb $(PNR_LANE_NETLIST)
 	sed 's/^export SCAN_KEPT_FLOPS .*/export SCAN_KEPT_FLOPS    = 1/' flow/jpb_lane/config.mk > $(FAULT_DIR)/kept.mk
 	! SETTINGS_FILE=$(FAULT_DIR)/kept.mk NETLIST=$(PNR_LANE_NETLIST) EXPECT=$(FAULT_DIR)/never \
 	  $(PNR)/run.sh jpb_lane fault_scan "" $(PNR)/read_netlist.tcl $(PNR)/scan_swap.py > $(FAULT_DIR)/scan.log 2>&1
-	grep -q '0 reset synchroniser first stages found, 1 expected' $(FAULT_DIR)/scan.log
+	grep -q '0 synchroniser first stages found, 1 expected' $(FAULT_DIR)/scan.log
 	@echo "check-place-fault: every stage check failed on its broken input, as expected"
+
+# ---------------------------------------------------------------- analysis
+# Runs one script of analysis on a stage's database with the level's
+# settings, e.g. make pnr-script LEVEL=jpb_lane FROM=8_cts SCRIPT=x.tcl
+pnr-script:
+	EXPECT=$(BUILD)/$(LEVEL)/logs/script.never SDC_FILE=$(SDC_$(LEVEL)) $(PNR)/run.sh $(LEVEL) script $(FROM) $(SCRIPT)
+
+# ---------------------------------------------------------------- power sources
+# The bump feed points for sign-off's IR analysis follow the top's grid.
+power-sources: $(TOP_DIR)/3_pdn.odb
+	openroad -python -exit flow/power_sources.py $< signoff/jpb.sources.toml
+
+# Runs one stage by hand, outside the stamps, for trials.
+pnr-stage:
+	NETLIST=$(NETLIST_$(LEVEL)) SDC_FILE=$(SDC_$(LEVEL)) $(PNR)/run.sh $(LEVEL) $(STAGE) "$(FROM)" $(SCRIPTS)

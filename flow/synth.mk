@@ -88,10 +88,16 @@ cells-record: $(LANE_NETLIST) $(TOP_NETLIST) $(APPROVED)
 	$(CELL_RECORD) $(RECORD_MACROS) --level jpb_lane --stage synth $(LANE_NETLIST)
 	$(CELL_RECORD) $(RECORD_MACROS) --level jpb --stage synth $(TOP_NETLIST)
 
-# Final databases, ECOs included, hold and clock buffers with them.
-cells-record-layout: $(APPROVED)
-	$(CELL_RECORD) $(RECORD_MACROS) --level jpb_lane --stage final $(BUILD)/jpb_lane/final.odb
-	$(CELL_RECORD) $(RECORD_MACROS) --level jpb --stage final $(BUILD)/jpb/final.odb
+# Every database from the scan swap to the final one, hold and clock
+# buffers with them.
+LAYOUT_STAGES := 1_scan 7_detail_place 8_cts 9_global_route final
+
+cells-record-layout: $(APPROVED) $(foreach level,jpb_lane jpb,$(BUILD)/$(level)/final.odb)
+	for level in jpb_lane jpb; do \
+	  for stage in $(LAYOUT_STAGES); do \
+	    $(CELL_RECORD) $(RECORD_MACROS) --level $$level --stage $$stage $(BUILD)/$$level/$$stage.odb || exit 1; \
+	  done; \
+	done
 
 # Each script must stop on a bad input. The record goes to the build tree.
 CELLS_FAULT_DIR := $(BUILD)/cells/fault

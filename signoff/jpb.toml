@@ -1,6 +1,6 @@
 # Top level (jpb): implementation files, modes and lists
 
-include = "signoff/jpb.limits.toml"
+include = ["signoff/jpb.limits.toml", "signoff/jpb.sources.toml"]
 design  = "designs/jpb.json"
 
 [files]
@@ -84,7 +84,7 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "jpb_lane"
 lef  = "build/jpb_lane/jpb_lane.lef"
 gds  = "build/jpb_lane/final.gds"
-lib  = { slow = "build/jpb_lane/jpb_lane_slow.lib", fast = "build/jpb_lane/jpb_lane_fast.lib" }
+lib  = { slow = "build/jpb_lane/jpb_lane_slow.lib", fast = "build/jpb_lane/jpb_lane_fast.lib", typical = "build/jpb_lane/jpb_lane_typ.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

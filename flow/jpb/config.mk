@@ -6,18 +6,20 @@ export DESIGN_NAME        = jpb
 export LEVEL_KIND         = top
 
 # ------------------------------------------------------------ inputs
-# The lane's views are estimates from its placed database (not routed).
 export MACRO_LEFS         = $(BUILD)/jpb_lane/jpb_lane.lef \
                             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export MACRO_SLOW_LIBS    = $(BUILD)/jpb_lane/jpb_lane_slow.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export MACRO_FAST_LIBS    = $(BUILD)/jpb_lane/jpb_lane_fast.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MACRO_TYP_LIBS     = $(BUILD)/jpb_lane/jpb_lane_typ.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # ------------------------------------------------------------ scan swap
 export SCAN_ENABLE_PORT   = scan_en
 export ASYNC_RESET_PORTS  = core_rst_n cfg_rst_n
-export SCAN_KEPT_FLOPS    = 4
+export SCAN_KEPT_FLOPS    = 6
+export SCAN_KEPT_NAMES    = *_sync.stage1
 export SCAN_INVERTER      = INVx2_ASAP7_75t_R
 export SCAN_CHAINS        = core_clk:24-30 cfg_clk:31
 export SCAN_CHAIN_MAX     = 600
@@ -54,3 +56,26 @@ export MAX_ROUTING_LAYER  = M7
 export CLOCK_LATENCY      = 300
 export PICTURE            = runs/jpb_place.png
 export LOOP_MACRO         =
+
+# ------------------------------------------------------------ clock tree
+export SRAM_MASTERS       = fakeregfile*
+export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE   = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 30
+export HOLD_MARGIN        = 8
+
+# ------------------------------------------------------------ routing
+export MIN_CLOCK_LAYER    = M4
+export ROUTE_ADJUSTMENT   = 0.25
+
+# ------------------------------------------------------------ finish
+# Each threshold flavour needs fill of its own implant.
+export FILL_CELLS         = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R \
+                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                            FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+export GDS_ALLOW_EMPTY    = fake.*
+export ROUTED_PICTURE     = runs/jpb_route.png

@@ -14,11 +14,13 @@ export MACRO_SLOW_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export MACRO_FAST_LIBS    = $(MACRO_SLOW_LIBS)
+export MACRO_TYP_LIBS     = $(MACRO_SLOW_LIBS)
 
 # ------------------------------------------------------------ scan swap
 export SCAN_ENABLE_PORT   = scan_en
 export ASYNC_RESET_PORTS  =
 export SCAN_KEPT_FLOPS    = 0
+export SCAN_KEPT_NAMES    =
 export SCAN_INVERTER      = INVx2_ASAP7_75t_R
 export SCAN_CHAINS        = core_clk:0-5
 export SCAN_CHAIN_MAX     = 600
@@ -54,3 +56,26 @@ export MAX_ROUTING_LAYER  = M6
 export CLOCK_LATENCY      = 300
 export PICTURE            = runs/jpb_lane_place.png
 export LOOP_MACRO         = fakeram_256x64
+
+# ------------------------------------------------------------ clock tree
+export SRAM_MASTERS       = fakeram*
+export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE   = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 50
+export HOLD_MARGIN        = 8
+
+# ------------------------------------------------------------ routing
+export MIN_CLOCK_LAYER    = M4
+export ROUTE_ADJUSTMENT   = 0.25
+
+# ------------------------------------------------------------ finish
+# Each threshold flavour needs fill of its own implant.
+export FILL_CELLS         = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R \
+                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                            FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+export GDS_ALLOW_EMPTY    = fake.*
+export ROUTED_PICTURE     = runs/jpb_lane_route.png

@@ -5,13 +5,29 @@
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
+# BOTH loads the slow and fast corners side by side for the repairs after
+# the clock tree; a single corner is loaded otherwise.
 proc read_libraries {{corner SLOW}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_${corner}_LIBS)] {
-    read_liberty $lib
+  if {$corner ne "BOTH"} {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_${corner}_LIBS)] {
+      read_liberty $lib
+    }
+    return
+  }
+  # The fast corner's files come from a later release of the kit, and a few
+  # of their arcs (HAxp5 to SN, XNOR2) are split differently from the slow
+  # ones. Those arcs keep the slow tables at the fast corner here; sign-off
+  # times each corner alone with its own tables.
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach corner {SLOW FAST} {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_${corner}_LIBS)] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
   }
 }
 
@@ -32,7 +48,11 @@ proc read_constraints {{sdc ""}} {
 
   # Clocks stay ideal until the tree is built, with its insertion delay
   # estimated on every clock.
-  set_clock_latency $::env(CLOCK_LATENCY) [all_clocks]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  } else {
+    set_clock_latency $::env(CLOCK_LATENCY) [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -13,7 +13,12 @@ report_to resize_before.rpt {
   report_tns
 }
 
+# The functional constraints hold scan_en at 0, and repair leaves a constant
+# net alone. It is freed for the electrical repair, so that its tree to
+# every scan flop's SE gets buffered, and held again for the setup repair.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -setup -skip_last_gasp
 global_connect
 

@@ -93,7 +93,7 @@ for inst in block.getInsts():
 # run is cut into its chains in that order.
 for entry in config["SCAN_CHAINS"].split():
     domain, span = entry.split(":")
-    first, last = (int(value) for value in span.split("-"))
+    first, last = (int(span.split("-")[0]), int(span.split("-")[-1]))
     chains = list(range(first, last + 1))
     members = flops.pop(domain, [])
 

@@ -2,6 +2,7 @@
 # scan_swap.py : replace every flop by its scan twin
 # ============================================================================
 
+import fnmatch
 import re
 import sys
 
@@ -52,6 +53,7 @@ def driver_port(net):
 # ---------------------------------------------------------------- find flops
 scan_enable = port_net(config["SCAN_ENABLE_PORT"])
 async_ports = set(config["ASYNC_RESET_PORTS"].split())
+kept_names = config.get("SCAN_KEPT_NAMES", "").split()
 inverter = master(config["SCAN_INVERTER"])
 
 flops = []
@@ -63,7 +65,9 @@ for inst in block.getInsts():
     if not PLAIN.match(name):
         continue
     data = inst.findITerm("D").getNet()
-    if driver_port(data) in async_ports:
+    # A synchroniser's first stage stays out of the chains, so that nothing
+    # but the crossing reaches it.
+    if driver_port(data) in async_ports or any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in kept_names):
         kept.append(inst)
     else:
         flops.append(inst)
@@ -95,10 +99,10 @@ for inst in flops:
 
 print(f"scan swap: {len(flops)} flops replaced by SDFH, {len(kept)} kept plain")
 for inst in kept:
-    print(f"scan swap: kept {inst.getName()} ({inst.getMaster().getName()}), its D comes from an asynchronous reset")
+    print(f"scan swap: kept {inst.getName()} ({inst.getMaster().getName()}), a synchroniser first stage")
 
 if len(kept) != int(config["SCAN_KEPT_FLOPS"]):
-    sys.exit(f"scan swap: {len(kept)} reset synchroniser first stages found, "
+    sys.exit(f"scan swap: {len(kept)} synchroniser first stages found, "
              f"{config['SCAN_KEPT_FLOPS']} expected")
 
 save_database(database)

@@ -1,0 +1,72 @@
+# ============================================================================
+# flat_timing.tcl : top and lanes timed flat from routed views
+# ============================================================================
+
+# Environment: MODE, CORNER (slow or fast), TOP_NETLIST, LANE_NETLIST,
+# TOP_SPEF, LANE_SPEF, SDC_FILE, LIBS, REPORT.
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set sram_masters {fakeram7_128x64 fakeram7_256x32 fakeram_256x64}
+
+foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC_FILE} {
+  if {![file exists $::env($name)]} {
+    puts "flat: $name $::env($name) does not exist"
+    exit 1
+  }
+}
+
+# ---------------------------------------------------------------- design
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design jpb
+
+# ---------------------------------------------------------------- parasitics
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(LANE_SPEF)
+}
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The lanes' SRAMs carry the same 10% as in the lane's own constraints,
+# since they have a typical view only.
+foreach macro $sram_masters {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
+}
+
+# ---------------------------------------------------------------- reports
+set out [open $::env(REPORT) w]
+proc figure {out text} {
+  puts $out $text
+  puts $text
+}
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+figure $out "flat: $::env(MODE) $::env(CORNER) setup [format %.1f $setup] ps hold [format %.1f $hold] ps"
+
+# Hold inside each lane, from a lane register to a lane register.
+foreach lane $lanes {
+  set lane_regs [get_cells -hierarchical -filter "is_sequential == true" $lane/*]
+  set path [lindex [find_timing_paths -path_delay min -from $lane_regs -to $lane_regs -group_path_count 1] 0]
+  if {$path eq ""} {
+    figure $out "flat: $lane internal hold: no path found"
+    continue
+  }
+  figure $out "flat: $lane internal hold [format %.1f [$path slack]] ps"
+}
+close $out
+
+report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout slew} >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
+
+# Unannotated nets would make the figures rest on wire-load guesses.
+report_parasitic_annotation

@@ -1,0 +1,48 @@
+# ============================================================================
+# global_route.tcl : global route and repair on routed estimates
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/pnr/load.tcl
+load_stage $::env(PREVIOUS_ODB) BOTH
+read_constraints
+set_dont_use_list
+
+# ---------------------------------------------------------------- route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+report_to global_route.rpt {
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt
+}
+estimate_parasitics -global_routing
+report_to global_route_before.rpt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# ---------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route_congestion_final.rpt
+global_connect
+estimate_parasitics -global_routing
+
+report_to global_route_timing.rpt {
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1
+  report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1
+  report_design_area
+}
+check_constrained
+write_stage $::env(STAGE_ODB)
