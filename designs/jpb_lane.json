@@ -36,7 +36,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=split",
+      "+test=steal_queue",
+      "+test=rob_conflict",
+      "+test=reload",
+      "+test=tag_wrap",
+      "+test=lanes",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jpb_model.py",

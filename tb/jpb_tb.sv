@@ -230,6 +230,16 @@ module jpb_tb;
     return product[31:24];
   endfunction
 
+  // Newton's iteration doubles the correct low bits of an odd number's
+  // inverse at each step, from three bits to 48.
+  function automatic logic [31:0] hash_inverse();
+    logic [31:0] inverse;
+    inverse = HASH_MULTIPLIER;
+    for (int step = 0; step < 4; step++)
+      inverse = inverse * (32'd2 - HASH_MULTIPLIER * inverse);
+    return inverse;
+  endfunction
+
   task automatic read_case(input int slot, input string name);
     for (int index = 0; index < POOL_SIZE; index++)
       file_pool[index] = '1;
@@ -1293,6 +1303,49 @@ module jpb_tb;
     check_each_lane();
   endtask
 
+  // Random keys almost never give a product whose bits [23:0] are close to
+  // all ones or all zeros, so a wrong carry or borrow inside the hash would
+  // rarely move their bucket.  These keys are made from chosen products, with
+  // bits [23:0] within 2^(bucket mod 24) of either end.  Every bucket gets a
+  // two-node chain that holds its pair of keys, so each must hit.
+  task automatic carry_keys();
+    logic [31:0] inverse;
+    logic [23:0] offset;
+    logic [31:0] high_key;
+    logic [31:0] low_key;
+    logic [9:0]  head;
+    logic [9:0]  tail;
+    logic [31:0] keys[$];
+    beat_t       beat;
+    inverse = hash_inverse();
+    if (HASH_MULTIPLIER * inverse != 32'd1)
+      fail($sformatf("hash multiplier inverse %08x is wrong", inverse));
+
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      offset = 24'($urandom()) & ((24'd1 << (bucket % 24)) - 24'd1);
+      high_key = {8'(bucket), ~offset} * inverse;
+      low_key = {8'(bucket), offset} * inverse;
+      head = {2'(bucket), 8'(bucket)};
+      tail = {2'(bucket + 2), 8'(bucket)};
+      beat.user = {KIND_NODE, head};
+      beat.data = {2'b0, tail, 20'($urandom()), high_key};
+      source_q.push_back(beat);
+      beat.user = {KIND_NODE, tail};
+      beat.data = {2'b0, 10'($urandom()), 20'($urandom()), low_key};
+      source_q.push_back(beat);
+      beat.user = {KIND_DIR, 2'($urandom()), 8'(bucket)};
+      beat.data = {$urandom(), 1'b0, 11'd2, tail, head};
+      source_q.push_back(beat);
+      keys.push_back(high_key);
+      keys.push_back(low_key);
+    end
+
+    keys.shuffle();
+    foreach (keys[index])
+      send_probe(keys[index]);
+    drain("carry and borrow keys");
+  endtask
+
   // Hits, misses, empty buckets, length-1 chains and probes before any load.
   task automatic run_directed();
     logic [31:0] status;
@@ -1332,6 +1385,10 @@ module jpb_tb;
     drain("length-1 chains");
     check_quiet();
 
+    // carries into the bucket byte
+    carry_keys();
+    check_quiet();
+
     // the table-loaded flag clears on core reset, while the memories keep the table
     pulse_resets(1'b1, 1'b0, RESET_LENGTH_NS);
     core_cycles(RISE_CLEAR_EDGES + 40);
@@ -1350,6 +1407,9 @@ module jpb_tb;
   task automatic run_split();
     logic [31:0] steals_before;
     logic [31:0] steals_after;
+    logic [31:0] reads_before;
+    logic [31:0] reads_after;
+    longint      lengths_before;
     int          kind;
     power_on();
     reg_write(ADDR_QUEUE_THRESHOLD, 255);
@@ -1372,6 +1432,30 @@ module jpb_tb;
       fail("no donation in the split run (queue steals were off, so no chain was split)");
     steals_seen = steals_after - steals_before;
     check_quiet();
+
+    // With misses alone NODE_READ_COUNT is exact, and the two halves of a
+    // split chain must read each of its nodes once between them.
+    reg_read(ADDR_STEAL_COUNT, steals_before);
+    reg_read(ADDR_NODE_READ_COUNT, reads_before);
+    lengths_before = length_sum_since_reset;
+    for (int index = 0; index < 300; index++) begin
+      send_pool(TABLE_SPLIT, CLASS_LONG_MISS);
+      if (index % 3 == 2) begin
+        while (source_q.size() != 0)
+          @(core_sample);
+        core_cycles($urandom_range(4, 40));
+      end
+    end
+    drain("split misses");
+    core_cycles(40);
+    reg_read(ADDR_STEAL_COUNT, steals_after);
+    reg_read(ADDR_NODE_READ_COUNT, reads_after);
+    if (steals_after == steals_before)
+      fail("no chain split among the long misses");
+    if (longint'(reads_after - reads_before) != length_sum_since_reset - lengths_before)
+      fail($sformatf("%0d node reads for long misses of %0d nodes in all, with %0d donations",
+                     reads_after - reads_before, length_sum_since_reset - lengths_before,
+                     steals_after - steals_before));
 
     // no split can qualify when the chain threshold exceeds every half
     reg_write(ADDR_CHAIN_THRESHOLD, 32'h7FF);
@@ -1413,8 +1497,55 @@ module jpb_tb;
     end
     drain("powers of two");
     check_quiet();
+    chain_threshold_steps();
     $display("split: %0d donations in the first phase", steals_seen);
     check_each_lane();
+  endtask
+
+  // One long miss of a power-of-two chain at a time, with the queue level
+  // never above 1, so that only a split can donate.  A chain threshold equal
+  // to the half must give exactly one donation.  Thresholds above the half
+  // (the half plus each lower bit, and each higher bit alone) must give none,
+  // so that every bit of CHAIN_THRESHOLD is set in a step that depends on it.
+  task automatic chain_threshold_steps();
+    bit          defined;
+    bit          hit;
+    logic [19:0] build;
+    int          walk;
+    int          length;
+    int          half;
+    logic [31:0] key;
+    logic [31:0] steals_before;
+    logic [31:0] steals_after;
+    logic [10:0] threshold;
+    reg_read(ADDR_STEAL_COUNT, steals_before);
+    for (int index = 0; index < pool_size[TABLE_POWERS]; index++) begin
+      key = pool_mem[TABLE_POWERS][index][31:0];
+      look_up(TABLE_POWERS, key, defined, hit, build, walk, length);
+      if (pool_mem[TABLE_POWERS][index][63:56] != 8'(CLASS_LONG_MISS) || length < 64)
+        continue;
+      half = length - length / 2;
+      for (int step = -1; step < 11; step++) begin
+        if (step < 0)
+          threshold = 11'(half);
+        else if ((32'(1) << step) < half)
+          threshold = 11'(half + (1 << step));
+        else if ((32'(1) << step) > half)
+          threshold = 11'(1 << step);
+        else
+          continue;
+        reg_write(ADDR_CHAIN_THRESHOLD, 32'(threshold));
+        send_probe(key);
+        drain("chain threshold steps");
+        core_cycles(20);
+        reg_read(ADDR_STEAL_COUNT, steals_after);
+        if (steals_after - steals_before != ((threshold == half) ? 1 : 0))
+          fail($sformatf("%0d donations for one long miss of %0d nodes with chain threshold %0d",
+                         steals_after - steals_before, length, threshold));
+        steals_before = steals_after;
+      end
+    end
+    reg_write(ADDR_CHAIN_THRESHOLD, 0);
   endtask
 
   // Queued-work steals: every fourth probe walks a 32-node chain.
