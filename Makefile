@@ -21,12 +21,12 @@ include tests/tests.mk
 # The README's test command.  Each step stops the run on a failure.
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function ci-cells ci-place check-place-fault check-floorplan-fault ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function ci-cells ci-place check-place-fault check-floorplan-fault ci-early check-own-fault
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/jpb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb-function
-	signoff run signoff/jpb_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/jpb_lane-function
+	signoff run signoff/jpb_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb_lane-function
 
 ci-cells: check-cells-fault cells-record
 
@@ -54,10 +54,10 @@ signoff: handoff
 	echo "signoff: every step passed"
 
 signoff-lane:
-	signoff run signoff/jpb_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jpb_lane
+	signoff run signoff/jpb_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/jpb_lane
 
 signoff-top:
-	signoff run signoff/jpb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jpb
+	signoff run signoff/jpb.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/jpb
 
 check-floorplan-final: $(BUILD)/jpb_lane/final.odb $(BUILD)/jpb/final.odb
 	$(CHECK_FLOORPLAN) jpb_lane $(BUILD)/jpb_lane/final.odb

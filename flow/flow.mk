@@ -5,6 +5,7 @@
 include flow/synth.mk
 include flow/pnr.mk
 include flow/flat/flat.mk
+include flow/ir/ir.mk
 
 # ---------------------------------------------------------------- hand-off
 # GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC of both levels.

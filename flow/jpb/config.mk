@@ -71,6 +71,7 @@ export HOLD_MARGIN        = 8
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4
 export ROUTE_ADJUSTMENT   = 0.25
+export ROUTE_REPAIR_DESIGN = 0
 
 # ------------------------------------------------------------ finish
 # Each threshold flavour needs fill of its own implant.

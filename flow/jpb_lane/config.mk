@@ -62,15 +62,16 @@ export SRAM_MASTERS       = fakeram*
 export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE   = 20
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE   = 10
+export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 50
-export HOLD_MARGIN        = 8
+export HOLD_MARGIN        = 15
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4
 export ROUTE_ADJUSTMENT   = 0.25
+export ROUTE_REPAIR_DESIGN = 1
 
 # ------------------------------------------------------------ finish
 # Each threshold flavour needs fill of its own implant.

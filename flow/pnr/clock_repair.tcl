@@ -18,10 +18,10 @@ report_to clock_repair_before.rpt {
   report_tns
 }
 
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-detailed_placement
+legalise
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

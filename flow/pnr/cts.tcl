@@ -114,7 +114,7 @@ foreach entry $sram_clocks {
 puts "cts: [llength $sram_clocks] SRAM clock pins on own buffers from [llength $leaves] ungated leaves"
 
 # ---------------------------------------------------------------- legalise
-detailed_placement
+legalise
 check_placement -verbose
 global_connect
 write_stage $::env(STAGE_ODB)

@@ -10,32 +10,7 @@ read_constraints
 set_dont_use_list
 
 # ---------------------------------------------------------------- legalise
-# Repair buffers join no group, and the detailed placer admits no cell
-# outside a fenced group into its region: those that repair put inside a
-# region join its group.
-foreach region [[ord::get_db_block] getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set adopted 0
-  foreach box [$region getBoundaries] {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
-        continue
-      }
-      set cell [$inst getBBox]
-      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr adopted
-      }
-    }
-  }
-  puts "place: $adopted repair cells join the group of region [$region getName]"
-}
-
-# Repair puts buffers on long nets straight across the lanes; the nearest
-# free row can then be half a lane's height away.
-detailed_placement -max_displacement {2000 200}
+legalise
 optimize_mirroring
 check_placement -verbose
 check_macros

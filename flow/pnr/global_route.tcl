@@ -24,14 +24,23 @@ report_to global_route_before.rpt {
 }
 
 # ---------------------------------------------------------------- repair
-global_route -start_incremental
-repair_design
+# Repair works on the parasitics of the first route, and the design is
+# routed again afterwards. Routed wires come out a little longer than the
+# global guides, so slew and capacitance are repaired with a margin. At the
+# top the electrical repair on routed parasitics ran over half an hour
+# without finishing, so there it rests on the repair after the clock tree.
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-detailed_placement
+legalise
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route_congestion_final.rpt
 global_connect
+report_to global_route_final.rpt {
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(REPORTS)/global_route_congestion_final.rpt
+}
 estimate_parasitics -global_routing
 
 report_to global_route_timing.rpt {

@@ -57,6 +57,38 @@ proc read_constraints {{sdc ""}} {
   set_wire_rc -clock -layer M5
 }
 
+# Repair buffers join no group, and the detailed placer admits no cell
+# outside a fenced group into its region: those that repair put inside a
+# region join its group.
+proc adopt_region_cells {} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set adopted 0
+    foreach box [$region getBoundaries] {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
+          continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+    puts "place: $adopted repair cells join the group of region [$region getName]"
+  }
+}
+
+# Repair puts buffers on long nets straight across the lanes; the nearest
+# free row can then be half a lane's height away.
+proc legalise {} {
+  adopt_region_cells
+  detailed_placement -max_displacement {2000 200}
+}
+
 proc write_stage {odb} {
   write_db $odb.partial
   file rename -force $odb.partial $odb

@@ -15,7 +15,7 @@ report_to shift_hold_before.rpt {
   report_worst_slack -min
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+legalise
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
