@@ -47,6 +47,23 @@ four walkers about 31%.  Bank conflicts between walkers and the 32-node
 chains, which hold one walker for 32 cycles and are shared out by stealing
 (section 6), take part of the rest.  The workload run of section 14.2 measures the rate of the block.
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen from the first routed runs of both levels on.  The
+measured outlines are given in the following table.  After the freeze an
+RTL change needs a reason from a report, a review row or a failing test,
+and coverage is part of CI.
+
+.. table:: Measured outlines at RTL freeze
+
+   =========  ======================  ================================  ==============
+   level      die (um)                utilization                       run
+   =========  ======================  ================================  ==============
+   partition  108.432 x 90.720        52% at floorplan, 56% routed      lane-route-2
+   top        311.232 x 211.680       see the top's run record          top-route-1
+   =========  ======================  ================================  ==============
+
 2. Clocks, modes and resets
 ===========================
 
@@ -496,11 +513,22 @@ delay.  SRAM clock pins hang on the register tree, not on a separate macro
 tree.  cfg_clk enters on the south edge of the east band and reaches only
 the register block and its synchronisers.
 
+The tree builder puts clock gates and hard macros on a tree of their own.
+The lanes stay on it, and their Liberty views give the builder their
+insertion delay, so the top's registers are balanced to the lanes' pin
+arrival plus that delay.  The SRAMs are taken off before the build.  Each
+then gets a BUFx12 at its clock pin, driven from the input net of the
+nearest ungated register leaf, so that it is clocked with the registers
+around it.  A SRAM on a leaf's own net was measured about 100 ps late,
+because its 25 fF pin and wire slow that leaf.
+
 12. Scan and clock gating
 =========================
 
-The design has full scan.  All flops except the first stage of each reset
-synchroniser are scan flops.  Flops are swapped to SDFH cells before global
+The design has full scan.  All flops except the first stage of each
+synchroniser (the four reset synchronisers and the request and acknowledge
+synchronisers of the register handshake) are scan flops, so that nothing
+but the crossing reaches a first stage.  Flops are swapped to SDFH cells before global
 placement, so utilization counts them, and chains are stitched by location
 after placement.  Each chain holds one clock domain and at most about 600
 flops.  There are 32 chains, shifted at 100 MHz.  Each lane has six chains on

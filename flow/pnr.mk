@@ -84,8 +84,7 @@ define routed
 $(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
 $(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),10_detail_route,9_global_route,$(PNR)/detail_route.tcl))
-$(eval $(call stage,$(1),11_route_eco,10_detail_route,$(PNR)/route_eco.tcl))
-$(eval $(call stage,$(1),final,11_route_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
+$(eval $(call stage,$(1),final,10_detail_route,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(2)
 	$(PNR)/gds.sh $(1) $(2)
@@ -163,7 +162,7 @@ check-place-fault: $(LANE_DIR)/5_global_place.odb $(PNR_LANE_NETLIST)
 	    $(PNR)/run.sh jpb_lane fault_$$fault 5_global_place $(PNR)/place_fault.tcl > $(FAULT_DIR)/$$fault.log 2>&1; \
 	  then echo "check-place-fault: $$fault passed"; exit 1; fi; \
 	done
-	grep -q 'unconstrained endpoints: .*/D$$' $(BUILD)/jpb_lane/logs/fault_endpoint.log
+	grep -qE 'unconstrained endpoints?: .*/D$$' $(BUILD)/jpb_lane/logs/fault_endpoint.log
 	grep -q 'overlap' $(BUILD)/jpb_lane/logs/fault_macro.log
 	grep -q 'has no supply net' $(BUILD)/jpb_lane/logs/fault_supply.log
 	grep -q 'no_such_register' $(FAULT_DIR)/constraint.log

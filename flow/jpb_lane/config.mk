@@ -71,6 +71,7 @@ export HOLD_MARGIN        = 15
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4
 export ROUTE_ADJUSTMENT   = 0.25
+export ROUTE_ITERATIONS   = 64
 export ROUTE_REPAIR_DESIGN = 1
 
 # ------------------------------------------------------------ finish

@@ -1,0 +1,129 @@
+==========================
+Lane routing (``jpb_lane``)
+==========================
+
+The lane was taken from its synthesis netlist to GDS with the flow's own
+stages: scan swap, floorplan, grid, pins, global placement with scan
+stitching, repair, detailed placement, clock tree with two-corner setup and
+hold repair in both modes, global route with repair, detailed route, fill,
+extraction and GDS. The whole sign-off command was then run on the result.
+Timing in the stage reports is at the slow corner for setup and the fast
+corner for hold, with the SRAMs on their typical-only views, so the SRAM
+paths are estimates.
+
+1. lane-route-1
+===============
+
+The first pass used a clock tree with sink clusters of 20 within 40 um and
+a hold margin of 8 ps.
+
+.. table:: Stage figures of lane-route-1
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   detailed placement   +78.1       +2.2       0             5,118
+   tree, before repair  +35.7       -58.0      0             -
+   tree, repaired       -23.4       +7.7       1,296         5,339
+   global route         +6.8        +7.9       111           5,349
+   extracted (own)      +27.8       -4.0       -             5,349
+   ===================  ==========  =========  ============  ==============
+
+Most hold repair sits on the SRAM inputs, whose Liberty hold time is 55 ps,
+and on the short paths between gated and ungated registers. The clock
+gates are put on their own tree by the builder and arrive about 100 ps
+before the ungated registers.
+
+The SRAMs were first joined to the output net of the nearest register
+leaf. The clock path report showed the SRAM pin at 321 ps against 202 ps
+for the earliest register: the 25 fF pin and its wire slowed the leaf, and
+the nearest leaf was behind a clock gate. The stage now gives each SRAM a
+BUFx12 at its pin, fed from the input of the nearest ungated leaf, which
+brought the SRAM to 278 ps.
+
+The detailed router ended with one violation after 64 iterations::
+
+    violation type: Metal Spacing
+        srcs: inst:u_queue.u_queue.u_macro net:slot_push_work\[21\]
+        bbox = (8.7680, 48.1440) - (8.8190, 48.1920) on Layer M4
+
+A rerouting ECO of that one net (destroy its wires, incremental global
+route, detailed route) made the router sweep the whole lane again. It
+reported 213 to 237 violations over three iterations without converging and
+was stopped after 50 minutes; where those violations lay was not read.
+
+The whole sign-off run on lane-route-1 ended in SIGNOFF FAIL with 20 checks
+passed, lvs, drc, equiv, rtl, gatesim, crossings, structure, placement and
+grid among them. The failures were:
+
+.. table:: Sign-off failures of lane-route-1
+
+   ==========  ====================================================  ===================
+   check       figure                                                cause
+   ==========  ====================================================  ===================
+   routing     1 router violation (M4 spacing at the queue SRAM)     see above
+   slack       hold -4.0 ps at FF, 5 endpoints, SRAM ``wd_in``       hold margin of 8 ps
+   clocks      clock pin slew 115 ps at TT on 47 of 2,384 pins       sink clusters of 20
+   electrical  5 pins at 321 to 323 ps against 320 ps                no slew margin
+   parasitics  11 port nets partly annotated (``sts_level[*]``)      tool, see pending
+   power, ir   stopped: pin ``sts_node_reads[2]:10`` not found       tool, see pending
+   record      no row in runs/signoff.csv                            run without --record
+   ==========  ====================================================  ===================
+
+2. lane-route-2
+===============
+
+The second pass takes the fixes that these figures call for: sink clusters
+of 10 within 20 um for the clock slew, a hold margin of 15 ps, and slew and
+capacitance margins of 10% in the repair at global route.
+The repair at global route of this pass still ran inside an incremental
+route; the committed stage now repairs on the first route's parasitics and
+routes again, after the incremental form ran over half an hour at the top.
+The rerouting ECO stage was taken out of the flow after lane-route-1.
+
+.. table:: Stage figures of lane-route-2
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   detailed placement   +78.1       +2.2       0             5,118
+   tree, before repair  +40.9       -50.2      0             -
+   tree, repaired       +24.1       +14.7      1,979         5,412
+   global route         +7.0        +15.0      98            5,422
+   extracted (own)      +21.5       +8.8       -             5,422
+   ===================  ==========  =========  ============  ==============
+
+The 15 ps margin cost 683 more hold buffers than lane-route-1 and closed
+hold at every corner. In the sign-off run, slack passed all 36 items (both
+modes, SS, TT and FF), and so did lvs, equiv, crossings, structure,
+placement, grid, corners, bench and coverage. The router again left the one
+M4 spacing violation at the same place, the corner where the probe-queue
+SRAM meets the directory SRAM; the macros abut there, and the fix is a gap
+between them in the floorplan.
+
+.. table:: Sign-off failures of lane-route-2
+
+   ==========  ====================================================  ============================
+   check       figure                                                before (lane-route-1)
+   ==========  ====================================================  ============================
+   routing     1 router violation, same place                        1
+   slack       passed                                                hold -4.0 ps at FF
+   clocks      clock pin slew 108 ps at TT on 30 of 2,384 pins       115 ps on 47 pins
+   electrical  3 pins at 330 ps against 320 ps                       5 pins at 323 ps
+   parasitics  11 port nets partly annotated                         the same
+   power, ir   stopped: pin ``sts_node_reads[1]:10`` not found       the same
+   ==========  ====================================================  ============================
+
+The clock slew did not follow the smaller clusters. A leaf with pins over
+the limit (``clkbuf_4_10__f_g_walker[3].u_walker.walk_clk``) is a BUFx12
+driving 16 sinks within 9 x 16 um, and one in the ready slot drives 15 sinks
+over 37 x 21 um, so the cluster settings did not reach the trees behind the
+clock gates. The cause is not traced further yet.
+
+The scan shift simulation passed on the lane-route-2 netlist (six chains of
+394 to 398 flops, 2,384 scan flops), and so did the four-state runs of the
+lane netlist and of the RTL. The own IR estimate (``make ir-drop``: global
+activity 0.1, the specification's macro power, fed over the M6 pins) gave
+3.50 mV on VDD and 4.00 mV on VSS on lane-route-2 (0.57% against the lane's
+1.0%), and 0.58% on lane-route-1. It is an estimate, since the activity is
+not the workload's.

@@ -10,46 +10,63 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after detailed placement (top-place-8)](runs/jpb_place.png)
+![Lane partition after routing and fill (lane-route-2)](runs/jpb_lane_route.png)
 
-The design is **not signed off**. It has been placed at both levels; scan
-stitching, clock tree, routing, GDS and the full sign-off run are not done
-yet, and `make` stops at the placed databases and the lane's placed views.
+The design is **not signed off**. Both levels have been taken through scan
+stitching, clock tree, routing, fill, extraction and GDS by the committed
+flow, and the whole sign-off command has been run on each. The RTL is
+frozen (section below). Every miss stands in `signoff/pending` with its
+figure and cause, and the run records in `runs/` give the details.
 
 Open items of the work so far:
 
-- Four mutant survivors change only a latency or a fairness that the
-  specification leaves free; two more (a split grant one read before the
-  midpoint) are specified but not yet reached by a test.
-- Gate simulation of the lane fails from random start states, because two
-  top-level assertions are enabled by the synchronised reset before it has
-  acted (seen in a `signoff --only gatesim` run, not in CI).
+- The lane (lane-route-2) fails four sign-off checks of its own: one router
+  violation where two SRAMs abut, clock pin slew at the typical corner (108
+  ps against 60 ps on 30 pins), three signal pins 10 ps over the slew limit,
+  and the power, ir and parasitics checks, which stop on the command's own
+  parasitics file (a `tool:` row; the own IR estimate stands in).
+- The top (top-route-1) is a first pass: its detailed routing was stopped
+  after one router iteration and its electrical repair on routed
+  parasitics did not finish, so it keeps router violations and long nets
+  without repeaters. Its sign-off failures are listed in
+  `runs/jpb_route.rst`.
+- Mutant survivors that change only a latency or a fairness that the
+  specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
-  only in the runs that make them (split, steal_queue).
+  only in the runs that make them (split, steal_queue, lanes).
+
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section. The measured
+outlines are 108.432 x 90.720 um for the lane (56% utilization after
+routing, lane-route-2) and 311.232 x 211.680 um for the top. From here on an
+RTL change needs a reason from a report, a review row or a failing test,
+and coverage runs in CI.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measured figures. Placed timing rests on placement parasitics, ideal clocks
-and typical-only SRAM views, so those figures are estimates.
+measured figures. Paths through the SRAMs rest on their typical-only views,
+so those timing figures are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate, workload run | >= 1.0 probe per cycle | 1.0000 | bench `test=workload`, 99fabdf |
-| testbench runs | all pass | 12 of 12 pass | `signoff --only bench`, 75a4c31 |
-| mutants caught | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 (seed 1); 27 of 30, 17 of 20 (seed 2) | `signoff --only mutants`, 75a4c31 |
-| coverage (from RTL freeze) | >= 90% lines and branches | 100% of 697 lines and 285 branches | `signoff --only coverage`, 75a4c31 |
-| lane setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +181.6 ps (est.) | lane-place-3 |
-| top setup slack, placed, SS | >= 0 (plan: within 5% of 1.25 ns) | +111.3 ps (est.) | top-place-8 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 52% at start | lane-place-3 |
+| sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd |
+| testbench runs | all pass | 12 of 12 pass, on RTL and on the lane's gate netlist | `signoff` bench, gatesim, lane-route-2 |
+| mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
+| coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+22.0 ps setup, +8.8 ps hold) | lane sign-off, lane-route-2 |
+| top setup and hold | >= 0 | see runs/jpb_route.rst | top-route-1 |
+| lane clock pin slew at TT | <= 60 ps | 108 ps on 30 of 2,384 pins | lane-route-2 |
+| lane routing, DRC, LVS | clean | 1 router violation; DRC and LVS passed | lane-route-2 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-2 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
-| cells outside the approved list | 0 at every level | 0 (synthesis) | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | lane 12.0%, top 12.1% (synthesis) | runs/cell_record.csv |
+| cells outside the approved list | 0 at every level | 0 | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | see runs/cell_record.csv | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| setup and hold, all modes and corners, routed | >= 0 | not run | - |
-| static IR drop | lane 1.0%, top 2.0% | not run | - |
-| DRC, LVS | clean | not run | - |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.57% (own estimate; sign-off check stops, `tool:`) | `make ir-drop`, lane-route-2 |
+| scan shift, four-state | every chain intact, no unknown control output | lane: 6 chains intact, no unknown output; RTL: no unknown output | `make scan-shift-lane four-state-lane four-state-rtl`, lane-route-2 |
 
 ## Layout of the repository
 
@@ -58,9 +75,9 @@ and typical-only SRAM views, so those figures are estimates.
 | rtl/ | SystemVerilog RTL: common wrappers, the lane and the top |
 | tb/ | the testbench and the own behavioural SRAM models |
 | model/ | reference model, case generator and the two Murphi protocol models |
-| tests/cases/ | vector files and bad inputs written by the project |
+| tests/ | scan shift and four-state simulations; tests/cases/ holds vector files and bad inputs written by the project |
 | constraints/ | SDC by level and mode |
-| flow/ | cell list, synthesis, floorplan, power grid, scan swap and placement stages |
+| flow/ | cell list, synthesis, the layout stages from scan swap to GDS, flat timing and IR scripts |
 | designs/, signoff/ | design descriptions and sign-off configurations, with the locked limits |
 | doc/ | specification, interface, integration notes, design review, protocol models |
 | runs/ | run table, run records, layout pictures and the cell record |
@@ -75,11 +92,19 @@ also needs the Debian package rumur; it runs outside CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at the top, the lane tested in place, cell-list checks, the lane through global placement with its fault checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at both levels, and the own checks' fault runs |
+| `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC) under `build/handoff/`, with the cell record |
+| `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations and the floorplan check of the final databases; hours |
 | `make synth` | approved cell list and synthesis of both levels |
-| `make place-lane`, `make place-top` | floorplan, grid, scan swap and placement |
+| `make place-lane`, `make route-lane`, `make place-top`, `make route-top` | the layout stages of one level |
+| `make flat-timing`, `make ir-drop` | flat timing of the top with its lanes; own static IR drop estimate |
+| `make scan-shift-lane`, `make scan-shift-top`, `make four-state-rtl`, `make four-state-top` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
+
+The sign-off command's power and ir checks stop on the command's own
+parasitics file (see `signoff/pending`); until that is mended, `make
+ir-drop` gives the project's own estimate in their place.
 
 Build results go to `build/`. `make` rebuilds every result from the
 committed files; a stage is redone when the content of its inputs changes.
