@@ -108,3 +108,15 @@ reason = "request and acknowledge toggles of the register handshake"
 scheme = "qualified"
 from   = ["u_reg_cfg.lane_enable", "u_reg_cfg.queue_threshold", "u_reg_cfg.chain_threshold", "u_reg_cfg.addr_q", "u_reg_core.snapshot"]
 reason = "register values, read address and read snapshot, held until the far side has taken them on its synchronised toggle"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["m_result_tdata[41]", "m_result_tdata[42]", "m_result_tdata[43]", "m_result_tdata[44]", "m_result_tdata[45]", "m_result_tdata[46]", "m_result_tdata[47]", "m_result_tdata[48]", "m_result_tdata[49]", "m_result_tdata[50]", "m_result_tdata[51]", "m_result_tdata[52]", "m_result_tdata[53]", "m_result_tdata[54]", "m_result_tdata[55]", "m_result_tdata[56]", "m_result_tdata[57]", "m_result_tdata[58]", "m_result_tdata[59]", "m_result_tdata[60]", "m_result_tdata[61]", "m_result_tdata[62]", "m_result_tdata[63]"]
+reason = "bits 63:41 of a result beat are 0 by the result format (Riobamba-JPB interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register, CHAIN_THRESHOLD, has 11 bits, and bits not in the register map are ignored on writes (Riobamba-JPB interface, section 4.2)"
+

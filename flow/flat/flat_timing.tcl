@@ -54,14 +54,21 @@ set hold  [worst_slack -min]
 figure $out "flat: $::env(MODE) $::env(CORNER) setup [format %.1f $setup] ps hold [format %.1f $hold] ps"
 
 # Hold inside each lane, from a lane register to a lane register.
+set registers [all_registers -cells]
 foreach lane $lanes {
-  set lane_regs [get_cells -hierarchical -filter "is_sequential == true" $lane/*]
+  set lane_regs {}
+  foreach cell $registers {
+    if {[string match "$lane/*" [get_full_name $cell]]} {
+      lappend lane_regs $cell
+    }
+  }
   set path [lindex [find_timing_paths -path_delay min -from $lane_regs -to $lane_regs -group_path_count 1] 0]
   if {$path eq ""} {
     figure $out "flat: $lane internal hold: no path found"
     continue
   }
-  figure $out "flat: $lane internal hold [format %.1f [$path slack]] ps"
+  # A path's slack comes in seconds, the reports in the library's ps.
+  figure $out "flat: $lane internal hold [format %.1f [expr {[$path slack] * 1e12}]] ps"
 }
 close $out
 

@@ -72,7 +72,8 @@ export HOLD_MARGIN        = 8
 export MIN_CLOCK_LAYER    = M4
 export ROUTE_ADJUSTMENT   = 0.25
 # A first pass: one router iteration took 45 minutes at the top, so the
-# top stops after it and keeps its violations for sign-off to list.
+# top stops after iterations 0 and 1 and keeps its violations for sign-off
+# to list.
 export ROUTE_ITERATIONS   = 1
 export ROUTE_REPAIR_DESIGN = 0
 

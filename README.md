@@ -10,7 +10,7 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Lane partition after routing and fill (lane-route-2)](runs/jpb_lane_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-1)](runs/jpb_route.png)
 
 The design is **not signed off**. Both levels have been taken through scan
 stitching, clock tree, routing, fill, extraction and GDS by the committed
@@ -56,14 +56,15 @@ so those timing figures are estimates.
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+22.0 ps setup, +8.8 ps hold) | lane sign-off, lane-route-2 |
-| top setup and hold | >= 0 | see runs/jpb_route.rst | top-route-1 |
+| top setup and hold | >= 0 | -152.3 ps setup, -5.2 ps hold (own extraction, est.) | top-route-1 |
+| top routing | clean | 1,131 router violations after two iterations | top-route-1 |
 | lane clock pin slew at TT | <= 60 ps | 108 ps on 30 of 2,384 pins | lane-route-2 |
 | lane routing, DRC, LVS | clean | 1 router violation; DRC and LVS passed | lane-route-2 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-2 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
-| cells outside the approved list | 0 at every level | 0 | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | see runs/cell_record.csv | runs/cell_record.csv |
+| cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 7.1% of 13,527 cells, top 7.2% of 15,867; none sequential or in the clock tree | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.57% (own estimate; sign-off check stops, `tool:`) | `make ir-drop`, lane-route-2 |
 | scan shift, four-state | every chain intact, no unknown control output | lane: 6 chains intact, no unknown output; RTL: no unknown output | `make scan-shift-lane four-state-lane four-state-rtl`, lane-route-2 |
