@@ -59,14 +59,14 @@ by ``s_probe_tuser[11:10]``.
 
 .. table:: Probe stream beat kinds
 
-   ====  ===============  ========================  ==================================
-   kind  name             s_probe_tuser[9:0]        s_probe_tdata
-   ====  ===============  ========================  ==================================
-   0     probe            ignored                   [31:0] key, [51:32] probe row id
-   1     directory entry  [7:0] bucket              [31:0] directory word
-   2     chain node       {bank[1:0], address[7:0]} [63:0] node word
-   3     reserved         ignored                   accepted and discarded
-   ====  ===============  ========================  ==================================
+   ====  ===============  =========================  ================================
+   kind  name             s_probe_tuser[9:0]         s_probe_tdata
+   ====  ===============  =========================  ================================
+   0     probe            ignored                    [31:0] key, [51:32] probe row id
+   1     directory entry  [7:0] bucket               [31:0] directory word
+   2     chain node       {bank[1:0], address[7:0]}  [63:0] node word
+   3     reserved         ignored                    accepted and discarded
+   ====  ===============  =========================  ================================
 
 Bits not named in the table are ignored.  Directory and node beats are load
 beats.  Every load beat is written to the tables of all four lanes, enabled or
@@ -228,15 +228,15 @@ covers the synchroniser of the other domain as well as its own.
 
 .. table:: Effect of each reset
 
-   ============  =================================================  ===============================
-   reset         cleared                                            kept
-   ============  =================================================  ===============================
-   core_rst_n    probes and results in flight, tags, lane queues,   register values (copied to the
+   ============  ==================================================  ===============================
+   reset         cleared                                             kept
+   ============  ==================================================  ===============================
+   core_rst_n    probes and results in flight, tags, lane queues,    register values (copied to the
                  walkers, table-loaded flags, counters, both ends    core again after the reset)
                  of every register crossing
-   cfg_rst_n     register values (to their reset values), both     probes and results in flight,
-                 ends of every register crossing                    tables, counters
-   ============  =================================================  ===============================
+   cfg_rst_n     register values (to their reset values), both       probes and results in flight,
+                 ends of every register crossing                     tables, counters
+   ============  ==================================================  ===============================
 
 The edges below are counted from the first rising edge at which the reset
 pin is sampled low.  ``s_probe_tready`` and ``m_result_tvalid`` are 0 after

@@ -1,6 +1,6 @@
-==========================
+===========================
 Lane routing (``jpb_lane``)
-==========================
+===========================
 
 The lane was taken from its synthesis netlist to GDS with the flow's own
 stages: scan swap, floorplan, grid, pins, global placement with scan

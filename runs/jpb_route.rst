@@ -95,3 +95,56 @@ The scan shift simulation passed through all 32 chains (89 to 440 flops,
 12,704 scan flops) and the four-state run passed, both on the netlist of
 the global-route database of this run, which differs from the final one by
 fill only.
+
+5. Sign-off run
+===============
+
+The whole sign-off run on top-route-1 (lanes from lane-route-2) ended in
+SIGNOFF FAIL with 20 checks passed, among them parasitics, power (55.9 mW),
+gatesim, rtl, equiv, crossings, constrained, sdc, exceptions, corners,
+bench, coverage and mutants. The failures were:
+
+.. table:: Sign-off failures of top-route-1
+
+   ==========  ===========================================================  =============================================
+   check       figure                                                       cause
+   ==========  ===========================================================  =============================================
+   routing     router violations (cut spacing on V3 to V5, cut shorts)      first pass, two router iterations
+   drc         M4 bends and spacing, V4 and V5 spacing, beyond stock        the same router violations
+   lvs         54 shorts                                                    the same router violations
+   slack       setup -113 ps in func at SS (11 scan-port paths)             scan arcs in the lane view, unrepeated wires
+   slack       hold -5.2 ps at FF on ``u_steal_arbiter.stl_grant[2]/SI``    hold margin met at global route, lost routed
+   electrical  51 pins over 320 ps at SS, up to 759 ps                      no electrical repair on routed parasitics
+   clocks      clock pin slew 87 ps at TT on 13 of 3,174 pins               not traced yet
+   ir          4.43% on VDD, 3.74% on VSS (limit 2.0%)                      reorder-buffer SRAMs at the east edge
+   structure   23 constant outputs, 21 unread inputs not listed             listed since, a structure-only run passes
+   levels      the lane's run fails                                         see runs/jpb_lane_route.rst
+   ==========  ===========================================================  =============================================
+
+The static drop peaks at the reorder-buffer SRAMs (31 mV at
+``u_rob.g_bank[5]``, 291.4 x 117.1 um), which sit next to the keep-out and
+the east edge. The strap density over the east band and the bump points
+near it are the first things to look at; neither was analysed in this
+run.
+
+6. Flat timing
+==============
+
+``make flat-timing`` read both levels' own netlists and SPEF files (the
+flow's extraction, lane copies by ``read_spef -path``), both modes at the
+slow and fast corners:
+
+.. table:: Flat timing of top-route-1 with lane-route-2
+
+   ======  ======  ==========  =========  ====================
+   mode    corner  setup (ps)  hold (ps)  lane internal hold
+   ======  ======  ==========  =========  ====================
+   func    slow    -216.9      +4.7       +33.6
+   func    fast    +35.5       -5.6       +8.8
+   shift   slow    +754.7      +13.9      +39.9
+   shift   fast    +994.6      -0.4       +8.8
+   ======  ======  ==========  =========  ====================
+
+Every run reports 904 drivers without parasitics, so these figures are
+partial. The lanes' internal hold at the fast corner is the same 8.8 ps as
+the lane's own sign-off, with no loss from the flat reading.

@@ -1,29 +1,21 @@
 # ============================================================================
-# ir.mk : own static IR drop estimate of both levels
+# ir.mk : own static IR drop estimate of the lane
 # ============================================================================
 
-# Stands in for sign-off's power and ir checks while they cannot read their
-# own parasitics (see signoff/pending).
+# Stands in for sign-off's power and ir checks of the lane while they cannot
+# read their own parasitics (see signoff/pending). The top's sign-off run
+# reads its parasitics and measures the drop itself.
 IR_DIR    := $(BUILD)/ir
-IR_LEVELS ?= jpb_lane jpb
+IR_LIBS    = $(TYP_LIBS) $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-.PHONY: ir-drop
+.PHONY: ir-drop check-own-fault
 
-ir-drop:
+ir-drop: $(LANE_DIR)/final.odb
 	mkdir -p $(IR_DIR)
-	@failed=0; \
-	for level in $(IR_LEVELS); do \
-	  if [ $$level = jpb ]; then source=BUMPS; limit=2.0; \
-	    macros="fakeregfile_128x64 2.0"; libs="$(TYP_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(LANE_DIR)/jpb_lane_typ.lib"; \
-	  else source=FULL; limit=1.0; \
-	    macros="fakeram_256x64 2.0 fakeram7_128x64 1.2 fakeram7_256x32 1.2"; \
-	    libs="$(TYP_LIBS) $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)"; fi; \
-	  LEVEL_ODB=$(BUILD)/$$level/final.odb SPEF=$(BUILD)/$$level/$$level.spef SDC_FILE=constraints/$$level.func.sdc \
-	    LIBS="$$libs" MACRO_POWER="$$macros" SOURCE_TYPE=$$source THREADS=$(THREADS) \
-	    openroad -no_init -exit flow/ir/ir_drop.tcl > $(IR_DIR)/$$level.log 2>&1 || failed=1; \
-	  $(PYTHON) flow/ir/ir_verdict.py $(IR_DIR)/$$level.log $$limit || failed=1; \
-	done; \
-	exit $$failed
+	LEVEL_ODB=$(LANE_DIR)/final.odb SPEF=$(LANE_DIR)/jpb_lane.spef SDC_FILE=constraints/jpb_lane.func.sdc \
+	  LIBS="$(IR_LIBS)" MACRO_POWER="fakeram_256x64 2.0 fakeram7_128x64 1.2 fakeram7_256x32 1.2" \
+	  SOURCE_TYPE=FULL openroad -no_init -exit flow/ir/ir_drop.tcl > $(IR_DIR)/jpb_lane.log 2>&1 || true
+	$(PYTHON) flow/ir/ir_verdict.py $(IR_DIR)/jpb_lane.log 1.0
 
 # Each verdict script must fail on a log that lacks a part: flat timing
 # without two lanes' figures and after a read error, IR drop without VSS.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Environment: LEVEL_ODB, LIBS (typical corner), SDC_FILE, SPEF, MACRO_POWER
-# (master and milliwatts, pairs), SOURCE_TYPE (FULL or BUMPS), LIMIT_PCT.
+# (master and milliwatts, pairs), SOURCE_TYPE (FULL or BUMPS).
 # Cell power comes from a global activity of 0.1 with the clocks at their
 # own rate, so the figure is an estimate.
 foreach lib $::env(LIBS) {
@@ -29,12 +29,7 @@ foreach {master milliwatts} $::env(MACRO_POWER) {
 report_power
 
 # ---------------------------------------------------------------- drop
-# The spec's bumps: 50 um pitch with 16 um pads; a partition is fed over
-# its top straps, which are its pins.
-if {$::env(SOURCE_TYPE) eq "BUMPS"} {
-  set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
-}
-set supply 0.7
+# A partition is fed over its top straps, which are its pins.
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -source_type $::env(SOURCE_TYPE) -corner default
 }

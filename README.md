@@ -25,11 +25,16 @@ Open items of the work so far:
   ps against 60 ps on 30 pins), three signal pins 10 ps over the slew limit,
   and the power, ir and parasitics checks, which stop on the command's own
   parasitics file (a `tool:` row; the own IR estimate stands in).
-- The top (top-route-1) is a first pass: its detailed routing was stopped
-  after one router iteration and its electrical repair on routed
-  parasitics did not finish, so it keeps router violations and long nets
-  without repeaters. Its sign-off failures are listed in
+- The top (top-route-1) is a first pass: its detailed routing stopped after
+  two router iterations with 1,131 violations, which the sign-off run also
+  finds as DRC markers and 54 LVS shorts, and its electrical repair on
+  routed parasitics did not finish, so long nets lack repeaters (51 slew
+  pins, setup -113 ps on scan-port paths in functional mode). Its static
+  drop is 4.43% against 2.0%, at the reorder-buffer SRAMs. Details are in
   `runs/jpb_route.rst`.
+- Flat timing of the top with its lanes reads 904 drivers without
+  parasitics, so its figures are partial; the lanes keep their 8.8 ps of
+  internal hold at the fast corner in it.
 - Mutant survivors that change only a latency or a fairness that the
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
@@ -39,7 +44,8 @@ Open items of the work so far:
 
 The RTL is frozen from the commit that adds this section. The measured
 outlines are 108.432 x 90.720 um for the lane (56% utilization after
-routing, lane-route-2) and 311.232 x 211.680 um for the top. From here on an
+routing, lane-route-2) and 311.232 x 211.680 um for the top (67% of its
+core with the lanes and SRAMs, top-route-1). From here on an
 RTL change needs a reason from a report, a review row or a failing test,
 and coverage runs in CI.
 
@@ -56,8 +62,9 @@ so those timing figures are estimates.
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+22.0 ps setup, +8.8 ps hold) | lane sign-off, lane-route-2 |
-| top setup and hold | >= 0 | -152.3 ps setup, -5.2 ps hold (own extraction, est.) | top-route-1 |
-| top routing | clean | 1,131 router violations after two iterations | top-route-1 |
+| top setup and hold | >= 0 | setup -113 ps (scan-port paths, func, SS), hold -5.2 ps (FF) | top sign-off, top-route-1 |
+| top routing, DRC, LVS | clean | 1,131 router violations after two iterations, DRC markers and 54 shorts from them | top-route-1 |
+| top flat timing | >= 0 | func setup -216.9 ps (slow), hold -5.6 ps (fast); partial annotation | `make flat-timing`, top-route-1 |
 | lane clock pin slew at TT | <= 60 ps | 108 ps on 30 of 2,384 pins | lane-route-2 |
 | lane routing, DRC, LVS | clean | 1 router violation; DRC and LVS passed | lane-route-2 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-2 |
@@ -66,8 +73,8 @@ so those timing figures are estimates.
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
 | SLVT share | <= 32% at each level | final: lane 7.1% of 13,527 cells, top 7.2% of 15,867; none sequential or in the clock tree | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.57% (own estimate; sign-off check stops, `tool:`) | `make ir-drop`, lane-route-2 |
-| scan shift, four-state | every chain intact, no unknown control output | lane: 6 chains intact, no unknown output; RTL: no unknown output | `make scan-shift-lane four-state-lane four-state-rtl`, lane-route-2 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.57% (own estimate; sign-off check stops, `tool:`); top 4.43% | `make ir-drop`, lane-route-2; top sign-off, top-route-1 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains, top 32 chains intact (12,704 scan flops); no unknown control output on RTL, lane and top netlists | `make scan-shift-* four-state-*`, lane-route-2, top-route-1 (global-route netlist) |
 
 ## Layout of the repository
 
