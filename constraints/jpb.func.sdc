@@ -49,7 +49,11 @@ set_output_delay {*}$core -min 0   [get_ports {m_result_tvalid m_result_tdata*}]
 # scan chains 0 to 30, south edge
 set core_scan_in  [get_ports {scan_in[*]}  -filter "name != scan_in[31]"]
 set core_scan_out [get_ports {scan_out[*]} -filter "name != scan_out[31]"]
-set_input_delay  {*}$core -max 560 $core_scan_in
+# With scan_en at 0 a scan input reaches only scan-mux inputs that are not
+# selected, and the tester holds it through capture. It keeps a budget of
+# 250 ps, so that its wires to the lanes stay timed at speed, and is timed
+# at its full 5 ns in shift.
+set_input_delay  {*}$core -max 250 $core_scan_in
 set_input_delay  {*}$core -min 0   $core_scan_in
 set_output_delay {*}$core -max 690 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out

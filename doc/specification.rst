@@ -458,12 +458,16 @@ within the skew window of that mean.
    result stream      core_clk  560 ps (``m_result_tready``)    690 ps
    register port      cfg_clk   5 ns                            5 ns
    scan (shift)       either    5 ns                            5 ns
+   scan (func)        core_clk  250 ps                          690 ps
    =================  ========  ==============================  ==============================
 
 Minimum input and output delays are 0.  In ``shift``, the scan ports are
 timed against the 10 ns clock of their chain's domain.  In ``func``,
 ``scan_en`` is held at 0, and each ``scan_out`` carries the output delay of
-its domain (690 ps on the core_clk chains, 5 ns on the cfg_clk chain).  Each
+its domain (690 ps on the core_clk chains, 5 ns on the cfg_clk chain).  A
+core_clk ``scan_in`` then reaches only scan-mux inputs that are not
+selected, and the tester holds it through capture, so its input delay in
+``func`` is 250 ps.  That keeps its wires to the lanes timed at speed.  Each
 input, the clocks included, is driven by a BUFx4_ASAP7_75t_R, and each
 output drives 4 fF.  A stream input therefore has 1250 - 560 - 40 = 650 ps
 to its register, setup included, and a stream output has 520 ps from its

@@ -75,7 +75,7 @@ $(eval $(call stage,jpb,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
 $(eval $(call stage,jpb,3_pdn,2_floorplan,$(PNR)/pdn_top.tcl))
 $(eval $(call stage,jpb,4_pins,3_pdn,$(PNR)/pins.py))
 $(eval $(call stage,jpb,5_global_place,4_pins,$(PNR)/global_place.tcl $(PNR)/scan_stitch.py,$(SDC_jpb) $(DONT_USE)))
-$(eval $(call stage,jpb,6_resize,5_global_place,$(PNR)/resize.tcl,$(SDC_jpb) $(DONT_USE)))
+$(eval $(call stage,jpb,6_resize,5_global_place,$(PNR)/repeaters.tcl $(PNR)/resize.tcl,$(SDC_jpb) $(DONT_USE)))
 $(eval $(call stage,jpb,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jpb) $(DONT_USE) $(REPORT_SCRIPTS)))
 
 # ---------------------------------------------------------------- tree and routing

@@ -18,12 +18,14 @@ name = "shift"
 sdc  = ["constraints/jpb.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# The scan chains share the budgets of the edge they leave from in
-# functional mode, and every port keeps its functional budget in shift.
+# In functional mode a core_clk scan input reaches only unselected scan-mux
+# inputs and is held by the tester, so it has 250 ps; the scan outputs share
+# the budget of the edge they leave from. Every port keeps its functional
+# budget in shift.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.560]
+input_ns  = [0.0, 0.250]
 
 [[timing.port]]
 name      = "scan_out*"

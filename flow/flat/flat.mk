@@ -16,18 +16,51 @@ FLAT_CORNERS  := slow fast
 FLAT_KIT_LIBS  = $(call kit_libs,$(if $(filter slow,$(1)),SS,FF))
 FLAT_SRAM_LIBS = $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
+# ---------------------------------------------------------------- name clashes
+# A flop named after a bus port bit (the lane's sts_level[0] register) hides
+# that port's net from OpenSTA's SPEF reader, which tries the name as an
+# instance with escaped brackets before it tries a net. The net's inner
+# nodes are then dropped and its loads lose their wire. Each level is read
+# from copies in which every such instance has _reg appended.
+FLAT_CLASHES = awk '/^\*[A-Z]/ {section = ""} \
+  /^\*NAME_MAP/ {section = "map"; next} \
+  /^\*PORTS/ {section = "ports"; next} \
+  /^\*D_NET/ {exit} \
+  section == "map" && NF == 2 {mapped[$$2] = 1; plain = $$2; gsub(/\\/, "", plain); if (plain == $$2) named[plain] = 1; else escaped[plain] = $$2} \
+  section == "ports" && NF >= 2 {named[$$1] = 1} \
+  END {for (plain in escaped) if (plain in named) {if ((escaped[plain] "_reg") in mapped) {print escaped[plain] "_reg exists" > "/dev/stderr"; exit 1} print escaped[plain]}}'
+FLAT_RENAME_SPEF = awk 'FILENAME == ARGV[1] {clash[$$1] = 1; wanted++; next} \
+  /^\*[0-9]/ && NF == 2 && ($$2 in clash) {$$2 = $$2 "_reg"; renamed++} \
+  {print} \
+  END {if (renamed != wanted) {print FILENAME ": renamed " renamed + 0 " of " wanted + 0 " clashing names" > "/dev/stderr"; exit 1}}'
+FLAT_RENAME_VERILOG = awk 'FILENAME == ARGV[1] {name = $$1; gsub(/\\/, "", name); clash["\\" name] = 1; wanted++; next} \
+  NF >= 3 && ($$2 in clash) && $$3 ~ /^\(/ {$$2 = $$2 "_reg"; renamed++} \
+  {print} \
+  END {if (renamed != wanted) {print FILENAME ": renamed " renamed + 0 " of " wanted + 0 " clashing instances" > "/dev/stderr"; exit 1}}'
+
+# $(1) level, $(2) netlist, $(3) SPEF
+flat_copy = $(FLAT_CLASHES) $(3) > $(FLAT_DIR)/$(1).$$rc.clashes && \
+  $(FLAT_RENAME_SPEF) $(FLAT_DIR)/$(1).$$rc.clashes $(3) > $(FLAT_DIR)/$(1).$$rc.spef && \
+  $(FLAT_RENAME_VERILOG) $(FLAT_DIR)/$(1).$$rc.clashes $(2) > $(FLAT_DIR)/$(1).$$rc.v && \
+  echo "flat: $(1) $$rc renamed $$(wc -l < $(FLAT_DIR)/$(1).$$rc.clashes) instances clashing with nets"
+
+# ---------------------------------------------------------------- timing
 .PHONY: flat-timing
 
 flat-timing:
 	mkdir -p $(FLAT_DIR)
+	@for rc in SS FF; do \
+	  $(call flat_copy,jpb,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)) && \
+	  $(call flat_copy,jpb_lane,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF)) || exit 1; \
+	done
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(call FLAT_KIT_LIBS,slow) $(FLAT_SRAM_LIBS)"; rc=SS; \
 	    else libs="$(call FLAT_KIT_LIBS,fast) $(FLAT_SRAM_LIBS)"; rc=FF; fi; \
 	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC_FILE=constraints/jpb.$$mode.sdc \
-	      TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
-	      TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) \
+	      TOP_NETLIST=$(FLAT_DIR)/jpb.$$rc.v LANE_NETLIST=$(FLAT_DIR)/jpb_lane.$$rc.v \
+	      TOP_SPEF=$(FLAT_DIR)/jpb.$$rc.spef LANE_SPEF=$(FLAT_DIR)/jpb_lane.$$rc.spef \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
 	      sta -no_init -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || failed=1; \
 	    $(PYTHON) flow/flat/flat_verdict.py $(FLAT_DIR)/$$mode.$$corner.log || failed=1; \

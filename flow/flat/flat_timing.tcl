@@ -75,5 +75,53 @@ close $out
 report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout slew} >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
 
-# Unannotated nets would make the figures rest on wire-load guesses.
+# ---------------------------------------------------------------- annotation
 report_parasitic_annotation
+set listing [file rootname $::env(REPORT)].unannotated
+report_parasitic_annotation -report_unannotated > $listing
+
+# A driver without a load has no wire, so extraction writes no net for it
+# and no path starts there. Any other unannotated driver is a fault.
+set counts [dict create no-net 0 no-load 0 loaded 0 unknown 0]
+set section ""
+set in [open $listing]
+set out [open $::env(REPORT) a]
+while {[gets $in line] >= 0} {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "partial" && [regexp {^ \S} $line]} {
+    puts "flat: partially annotated driver $name"
+  }
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set driver [expr {$pin ne "" ? $pin : [get_ports -quiet $name]}]
+  # A pin without a net comes back from get_nets as NULL.
+  if {$driver eq ""} {
+    set class unknown
+  } elseif {[llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} {
+    set class loaded
+  } elseif {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    set class no-net
+  } else {
+    set class no-load
+  }
+  dict incr counts $class
+  puts $out "unannotated $class $name"
+  if {$class in {loaded unknown}} {
+    puts "flat: unannotated driver $name ($class)"
+  }
+}
+close $in
+close $out
+dict for {class count} $counts {
+  puts "flat: unannotated class $class $count"
+}

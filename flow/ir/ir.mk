@@ -18,10 +18,15 @@ ir-drop: $(LANE_DIR)/final.odb
 	$(PYTHON) flow/ir/ir_verdict.py $(IR_DIR)/jpb_lane.log 1.0
 
 # Each verdict script must fail on a log that lacks a part: flat timing
-# without two lanes' figures and after a read error, IR drop without VSS.
+# without two lanes' figures and after a read error, with a loaded driver
+# unannotated and with a partly annotated one; IR drop without VSS.
 check-own-fault:
 	! $(PYTHON) flow/flat/flat_verdict.py tests/cases/flat_incomplete.log > $(BUILD)/flat_fault.log
 	grep -q 'is incomplete' $(BUILD)/flat_fault.log
+	! $(PYTHON) flow/flat/flat_verdict.py tests/cases/flat_unannotated_loaded.log > $(BUILD)/flat_fault.log
+	grep -q 'unannotated drivers with a load' $(BUILD)/flat_fault.log
+	! $(PYTHON) flow/flat/flat_verdict.py tests/cases/flat_partial.log > $(BUILD)/flat_fault.log
+	grep -q 'partially unannotated' $(BUILD)/flat_fault.log
 	! $(PYTHON) flow/ir/ir_verdict.py tests/cases/ir_one_net.log 2.0 > $(BUILD)/ir_fault.log
 	grep -q 'is incomplete' $(BUILD)/ir_fault.log
 	@echo "check-own-fault: both verdicts failed on their broken logs, as expected"

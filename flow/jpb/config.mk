@@ -50,6 +50,9 @@ export PIN_SPINE_REACH    = 20.0
 
 # ------------------------------------------------------------ placement
 export PORT_BUFFER        = BUFx2_ASAP7_75t_R
+# a repeater at least every 45 um before the repair (see repeaters.tcl)
+export MAX_WIRE_LENGTH    = 45
+export REPEATER_MARGIN    = 25
 export PLACE_DENSITY      = 0.62
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
@@ -62,19 +65,25 @@ export SRAM_MASTERS       = fakeregfile*
 export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE   = 20
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE   = 10
+export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 30
-export HOLD_MARGIN        = 8
+export HOLD_MARGIN        = 15
+# leaves split after the tree (see cts.tcl)
+export CTS_LEAF_SINKS     = 8
+export CTS_LEAF_SPAN      = 16
+export CTS_PARENT_SINKS   = 12
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4
 export ROUTE_ADJUSTMENT   = 0.25
-# A first pass: one router iteration took 45 minutes at the top, so the
-# top stops after iterations 0 and 1 and keeps its violations for sign-off
-# to list.
-export ROUTE_ITERATIONS   = 1
+# In top-route-1 iterations 0 and 1 took 15 and 18 minutes and left 1,131
+# violations; the router now runs up to 30 iterations.
+export ROUTE_ITERATIONS   = 30
+# The electrical repair on the first route's parasitics had not finished
+# after 17 minutes at the top (single-threaded), so there the repeaters of
+# the placement stage carry a slew and capacitance margin instead.
 export ROUTE_REPAIR_DESIGN = 0
 
 # ------------------------------------------------------------ finish

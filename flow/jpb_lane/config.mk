@@ -37,6 +37,8 @@ export CORE_HEIGHT       ?= 89.640
 export CORE_MARGIN        = 0.432 0.54
 export WALKER_COLUMN      = 30.0
 export MACRO_HALO         = 2.0
+# between the directory and the probe-queue SRAM, eight rows
+export SRAM_GAP           = 2.16
 export TAP_CELL           = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE       = 25
 
@@ -67,6 +69,8 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 50
 export HOLD_MARGIN        = 15
+# No leaf split (see cts.tcl): a trial with leaves of 8 registers within
+# 16 um ended global route at -181 ps of setup, against +6.8 ps without
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4

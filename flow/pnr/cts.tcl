@@ -35,6 +35,128 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) -repair_clock_nets
 
+# ---------------------------------------------------------------- leaf split
+# The builder applies the sink clusters to the main tree only: below a clock
+# gate its leaves drove 15 to 22 registers over up to 40 x 22 um, and the
+# wire alone took a register pin to 108 ps of slew at TT (lane-route-2,
+# g_walker[3].u_walker.compare_row[18]/CLK: 11.6 ps at the buffer, 35.7 ps
+# of wire). A leaf with more than CTS_LEAF_SINKS registers, or spread over
+# more than CTS_LEAF_SPAN um (width plus height), is split by halving its
+# registers along the longer side until every part fits; each part but the
+# first gets a copy of the leaf buffer at its centre, driven from the
+# leaf's own input, so that it stays on the same level of the tree. Other
+# sinks stay on the leaf buffer. The copies load the level above: a trial
+# that split every such leaf gave parents of 23 to 31 sinks and 60 fF, and
+# 80 ps more delay below them, so a split is made only while the parent
+# drives at most CTS_PARENT_SINKS sinks, the widest leaves first.
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $w $h]
+}
+
+proc split_sinks {sinks max_sinks max_span} {
+  lassign [sink_span $sinks] w h
+  if {[llength $sinks] <= $max_sinks && $w + $h <= $max_span} {
+    return [list $sinks]
+  }
+  set index [expr {$w >= $h ? 1 : 2}]
+  set sorted [lsort -integer -index $index [lsort -dictionary -index 0 $sinks]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set candidates {}
+set split [expr {[info exists ::env(CTS_LEAF_SINKS)] && $::env(CTS_LEAF_SINKS) ne ""}]
+if {$split} {
+  set max_span [expr {round($::env(CTS_LEAF_SPAN) * $micron)}]
+}
+foreach net [expr {$split ? [$block getNets] : {}}] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set other 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[[$term getMTerm] getName] eq "CLK" && [string match "*DF*" [[[$term getInst] getMaster] getName]]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend sinks [list [[$term getInst] getName] $x $y $term]
+    } else {
+      incr other
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match "clkbuf*" [$driver getName]]} {
+    continue
+  }
+  set parts [split_sinks $sinks $::env(CTS_LEAF_SINKS) $max_span]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  lassign [sink_span $sinks] w h
+  lappend candidates [list [expr {$w + $h}] [$net getName] $net $driver $other $parts]
+}
+
+set split_leaves 0
+set split_buffers 0
+set skipped 0
+foreach candidate [lsort -integer -decreasing -index 0 [lsort -index 1 $candidates]] {
+  lassign $candidate span name net driver other parts
+  set input [[$driver findITerm A] getNet]
+  set parent_sinks [expr {[llength [$input getITerms]] - 1}]
+  if {$parent_sinks + [llength $parts] - 1 > $::env(CTS_PARENT_SINKS)} {
+    incr skipped
+    continue
+  }
+  incr split_leaves
+  set part_index 0
+  foreach part $parts {
+    set sx 0
+    set sy 0
+    foreach sink $part {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set cx [expr {$sx / [llength $part]}]
+    set cy [expr {$sy / [llength $part]}]
+    if {$part_index == 0} {
+      if {$other == 0} {
+        $driver setLocation $cx $cy
+      }
+    } else {
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$part_index"]
+      set part_net [odb::dbNet_create $block "${name}_split$part_index"]
+      $part_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $part_net
+      foreach sink $part {
+        set term [lindex $sink 3]
+        $term disconnect
+        $term connect $part_net
+      }
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      incr split_buffers
+    }
+    incr part_index
+  }
+}
+if {$split} {
+  puts "cts: $split_leaves leaves split with $split_buffers added leaf buffers\
+    (at most $::env(CTS_LEAF_SINKS) registers within $::env(CTS_LEAF_SPAN) um),\
+    $skipped left whole to keep their parents at $::env(CTS_PARENT_SINKS) sinks at most"
+}
+
 # ---------------------------------------------------------------- SRAM clocks on
 # Each SRAM gets a buffer of its own at its clock pin, driven from the input
 # of the nearest ungated leaf, so that it is clocked with the registers

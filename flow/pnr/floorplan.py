@@ -130,7 +130,11 @@ def lane_macros(left, bottom, right, top):
     _, directory_height = size_of("fakeram7_256x32")
     _, queue_height = size_of("fakeram7_128x64")
     place(directory, left, top - directory_height, "MY")
-    place(queue, left, um(directory.getBBox().yMin()) - queue_height, "MY")
+    # The queue is the wider of the two: a gap below the directory keeps the
+    # wires along the directory's pin edge off the queue's top edge (with the
+    # two abutting, lane-route-2 kept one M4 spacing violation there).
+    gap = settings.number(config, "SRAM_GAP")
+    place(queue, left, um(directory.getBBox().yMin()) - gap - queue_height, "MY")
 
 
 # ---------------------------------------------------------------- top

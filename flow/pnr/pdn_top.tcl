@@ -22,9 +22,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 5.0
+# M7 to M9 are twice to three times as dense as in top-route-1, whose east
+# band dropped 4.4% at the reorder-buffer SRAMs: that band draws about
+# 80 mA of VDD on a fifth of the area, and most of the drop lay along the
+# M9 straps between the bumps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
