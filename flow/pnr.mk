@@ -84,7 +84,8 @@ define routed
 $(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
 $(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),10_detail_route,9_global_route,$(PNR)/detail_route.tcl))
-$(eval $(call stage,$(1),final,10_detail_route,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
+$(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl,$(SDC_$(1)) $(DONT_USE)))
+$(eval $(call stage,$(1),final,11_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(2)
 	$(PNR)/gds.sh $(1) $(2)
