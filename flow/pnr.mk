@@ -42,7 +42,7 @@ PNR_COMMON  = $(PNR)/load.tcl $(PNR)/settings.py $(PNR)/stage.py $(PNR)/run.sh $
               value:openroad=$(shell openroad -version 2>/dev/null) \
               value:libs="$(SC_LEFS) $(SLOW_LIBS) $(FAST_LIBS)"
 
-.PHONY: place-lane place-top route-lane route-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault FORCE
+.PHONY: place-lane place-top route-lane route-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault check-eco-fault FORCE
 FORCE:
 
 # ---------------------------------------------------------------- stages
@@ -84,7 +84,7 @@ define routed
 $(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
 $(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),10_detail_route,9_global_route,$(PNR)/detail_route.tcl))
-$(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl,$(SDC_$(1)) $(DONT_USE)))
+$(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl $(PNR)/eco_apply.py,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),final,11_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(2)
@@ -187,3 +187,13 @@ power-sources: $(TOP_DIR)/3_pdn.odb
 # Runs one stage by hand, outside the stamps, for trials.
 pnr-stage:
 	NETLIST=$(NETLIST_$(LEVEL)) SDC_FILE=$(SDC_$(LEVEL)) $(PNR)/run.sh $(LEVEL) $(STAGE) "$(FROM)" $(SCRIPTS)
+
+# The ECO step must refuse a swap that changes a cell's pins (a hold buffer
+# of lane-route-3 into a BUFx4 of the same footprint).
+check-eco-fault: $(LANE_DIR)/11_eco.odb
+	mkdir -p $(BUILD)/eco_fault
+	cp tests/cases/eco_pin_change.txt $(BUILD)/eco_fault/eco_swaps.txt
+	! SETTINGS=flow/jpb_lane/config.mk REPORTS=$(BUILD)/eco_fault PREVIOUS_ODB=$< STAGE_ODB=$(BUILD)/eco_fault/eco.odb \
+	  PYTHONPATH=flow/pnr openroad -python -exit flow/pnr/eco_apply.py > $(BUILD)/eco_fault/eco.log 2>&1
+	grep -q 'would change pins' $(BUILD)/eco_fault/eco.log
+	@echo "check-eco-fault: the ECO step refused the pin change, as expected"

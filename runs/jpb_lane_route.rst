@@ -127,3 +127,58 @@ activity 0.1, the specification's macro power, fed over the M6 pins) gave
 3.50 mV on VDD and 4.00 mV on VSS on lane-route-2 (0.57% against the lane's
 1.0%), and 0.58% on lane-route-1. It is an estimate, since the activity is
 not the workload's.
+
+3. lane-route-3
+===============
+
+The third pass is the first that ``make`` ran from the synthesis netlist
+to GDS and views without a hand-run stage. It takes two changes: a gap of
+2.16 um (eight rows) between the directory and the probe-queue SRAMs, so
+that the wires along the directory's pin edge clear the queue's top edge,
+and an ECO stage after detailed routing.
+
+A trial of the same pass split every clock leaf of more than 8 registers
+or 16 um of spread, with copies of the leaf buffer hung on the leaf's
+input. It loaded the level above: parents of 23 to 31 sinks and 60 fF, an
+80 ps slower leaf below them, and hold buffers on the bank loop. Global
+route ended at -181 ps of setup against +6.8 ps in lane-route-2, and the
+run was stopped there. The split is now left to the top (see
+``cts.tcl``), and the lane's clock tree is that of lane-route-2.
+
+.. table:: Stage figures of lane-route-3
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   detailed placement   +79.7       +3.1       0             5,119
+   tree, before repair  +47.6       -36.4      0             -
+   tree, repaired       +9.2        +15.0      2,036         5,419
+   global route         -10.6       +9.5       164           5,436
+   routed, before ECO   -14.1       +1.4       -             5,436
+   after ECO            +8.4        +1.4       -             5,436
+   extracted (own)      +9.7        +1.4       -             5,436
+   ===================  ==========  =========  ============  ==============
+
+The router reached zero violations in its fifth iteration; the corner
+between the two SRAMs is clean. The one setup miss after routing was the
+enable of the ready slot's second clock gate
+(``g_walker[0].u_walker.read_bank[2]`` to ``u_slot.u_second_gate.u_icg``,
+-14.1 ps). The ECO stage extracts the routed wires, lets the repair swap
+thresholds only, with a 10 ps margin, and checks that every swapped cell
+keeps its outline and pin shapes. Here it swapped 11 cells to SLVT. The
+repair also turned one hold buffer into a BUFx4 of the same footprint but
+another pin A; the check caught it (the stage first stopped on it) and the
+cell went back to its hold buffer (``make check-eco-fault`` repeats that
+refusal).
+
+The first form of the stage wrote the repair session's database. The
+sign-off run then found 31 open nets in the GDS (``_00710_``: ``place1292/A``
+does not reach ``_10265_/A``), and those nets had no wire left in the ECO
+database although they had one after routing: the router's incremental
+mode, which a swap needs in that session, dropped the wires of every net
+the repair had touched. The stage now only records the swaps there and
+applies them to the routed database in a separate Python step, which reads
+the database on its own and checks that the number of routed nets is
+unchanged (14,041 before and after). Hold at the fast corner is only
++1.4 ps, against +8.8 ps in lane-route-2, which leaves no margin for the
+4 to 6 ps that flat timing can lose inside a block.

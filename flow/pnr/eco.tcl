@@ -56,6 +56,7 @@ proc pin_shapes {master} {
 
 set swapped 0
 set restored 0
+set swaps [open $::env(REPORTS)/eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [$inst getMaster]
@@ -69,8 +70,10 @@ foreach inst [$block getInsts] {
     continue
   }
   puts "eco: [$inst getName] [$before getName] -> [$after getName]"
+  puts $swaps "[$inst getName] [$after getName]"
   incr swapped
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "eco: the instance count changed"
 }
@@ -83,4 +86,7 @@ report_to eco.rpt {
   report_checks -path_delay max -group_path_count 3 -digits 1
   report_checks -path_delay min -group_path_count 3 -digits 1
 }
-write_stage $::env(STAGE_ODB)
+# The incremental router drops the detailed wires of the nets that the
+# repair touched, swapped or not, so this session's database is not kept:
+# the next step applies the swaps to the routed database by itself.
+file copy -force $::env(PREVIOUS_ODB) $::env(STAGE_ODB)
