@@ -182,3 +182,33 @@ the database on its own and checks that the number of routed nets is
 unchanged (14,041 before and after). Hold at the fast corner is only
 +1.4 ps, against +8.8 ps in lane-route-2, which leaves no margin for the
 4 to 6 ps that flat timing can lose inside a block.
+
+The whole sign-off run on lane-route-3 ended in SIGNOFF FAIL with 21 checks
+passed. Slack passed all 36 items, both modes at SS, TT and FF (setup
++15.2 ps, hold +1.4 ps), and so did lvs, drc, equiv, rtl, gatesim,
+crossings, structure, bench, coverage and mutants. Routing found no
+violation; it failed only because the pending row of the SRAM corner was
+still listed, and that row is gone now. The figures against lane-route-2:
+
+.. table:: Sign-off failures of lane-route-3
+
+   ==========  ======================================================  ==================================
+   check       figure                                                  lane-route-2
+   ==========  ======================================================  ==================================
+   routing     clean (the pending row failed as unused)                1 router violation
+   clocks      clock pin slew 63.9 ps at TT on 13 of 2,384 pins        108 ps on 30 pins
+   electrical  2 pins at 320.3 and 321.0 ps against 320 ps              3 pins at 330 ps
+   parasitics  11 port nets partly annotated                           the same
+   power, ir   stopped: pin ``sts_node_reads[1]:10`` not found         the same
+   ==========  ======================================================  ==================================
+
+The parasitics miss has a precise cause now. Synthesis names each flop
+after its register, so the flop that drives the port ``sts_node_reads[1]``
+is the instance ``\sts_node_reads[1]``. The command's SPEF reader resolves
+the port net's inner node ``sts_node_reads[1]:10`` as pin 10 of that
+instance, fails, and drops the node (STA-1652). The project's flat timing
+now reads renamed copies to avoid the clash; renaming the 11 flops in
+synthesis would let the command's own check run. The own IR estimate on
+lane-route-3 is 4.00 mV on VDD and 4.67 mV on VSS (0.67% against 1.0%).
+The scan shift simulation (six chains of 394 to 398 flops) and the
+four-state run passed on the lane-route-3 netlist.
