@@ -148,3 +148,112 @@ slow and fast corners:
 Every run reports 904 drivers without parasitics, so these figures are
 partial. The lanes' internal hold at the fast corner is the same 8.8 ps as
 the lane's own sign-off, with no loss from the flat reading.
+
+7. top-route-2
+==============
+
+The second pass is the first that ``make`` ran from the synthesis netlist
+to GDS, on the lane-route-3 views, with the fixes that top-route-1 called
+for:
+
+- The placer had drawn the port buffers of the scan ports from the
+  south-west corner to the lanes' pins in the channel, 126 um away, and
+  left the wire from each port bare. A new first step of the repair stage
+  (``repeaters.tcl``) puts every port buffer back at its port and repairs
+  with a repeater at least every 45 um and a 25% slew and capacitance
+  margin: 2,449 buffers in 1,058 nets. In a trial on the top-route-1
+  placement the whole clock-tree stage then took 5 minutes instead of 18,
+  and the global-route stage 4 instead of 83.
+- The electrical repair on the first route's parasitics was tried at the
+  top again and had not finished after 17 minutes on one thread, so the
+  top still relies on the repeaters of the placement stage.
+- In ``func`` a core_clk scan input reaches only scan-mux inputs that are
+  not selected, so its input delay there is now 250 ps (specification,
+  section 9.1). At 560 ps the repeated wires still missed by 38 ps.
+- The grid above M6 is two to three times denser (M7 every 5.4 um, M8 and
+  M9 every 6.4 um), since the east band draws about 80 mA of VDD on a fifth
+  of the area and most of top-route-1's drop lay along the M9 straps. Each
+  bump now feeds every strap under its 16 um pad (180 VDD and 192 VSS
+  points).
+- Clock leaves of more than 8 registers or 16 um of spread are split after
+  the tree (205 leaves, 259 buffers), as long as the level above stays at
+  12 sinks; the sink clusters are 10 within 20 um as in the lane.
+- The hold margin is 15 ps as in the lane, the router runs up to 30
+  iterations, and the ECO stage swaps thresholds after routing.
+
+.. table:: Stage figures of top-route-2
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   repeaters            -206.2      -          -             43,898
+   repaired             +1.1        -          -             43,896
+   detailed placement   +3.5        +17.7      0             43,896
+   tree, before repair  -416.7      -138.3     0             -
+   tree, repaired       -27.9       +11.5      3,557         44,439
+   global route         -58.8       +0.8       314           44,471
+   routed and ECO       -30.4       +1.6       -             44,471
+   ===================  ==========  =========  ============  ==============
+
+The global route had no overflow (12.8% of the resources used). The router
+went from 7,052 violations after iteration 0 to 1,256, 975 and then 1, and
+ended clean after the seventh pass, in about 50 minutes. The ECO stage
+found no threshold swap to make: its repair only offered to turn a hold
+buffer into a BUFx4 with other pins, which the stage refused.
+
+The setup miss is one path family at the slow corner: from the steal
+crossbar's ``stl_in_valid[3]`` through two hold buffers (253 ps), the
+popcount of the steals and the 32-bit carry of ``u_reg_core.steal_count``
+to its top bits (-30.4 ps on bit 31, four endpoints). The launching flop
+also drives short paths that needed the hold buffers, and the capture flop
+is clocked 60 ps earlier. Registering the steal count's increment in the
+RTL would take the carry out of that cycle; that is an RTL change, which
+the freeze allows on this report, and was not made in this pass.
+
+The whole sign-off run on top-route-2 (lanes from lane-route-3) ended in
+SIGNOFF FAIL with 21 checks passed. Routing, drc, lvs and ir found nothing
+and failed only because their pending rows from top-route-1 were still
+listed; those rows are gone now. Power is 56.7 mW at TT for the workload
+(51.5 mW of it in the lanes' and SRAMs' stated power, so an estimate).
+
+.. table:: Sign-off of top-route-2 against top-route-1
+
+   ==========  ===================================================  ===================================
+   check       top-route-2                                          top-route-1
+   ==========  ===================================================  ===================================
+   routing     clean                                                1,131 router violations
+   drc, lvs    clean                                                markers and 54 shorts
+   slack       setup -30.4 ps at SS on 3 endpoints; hold +1.6 ps    setup -113 ps, hold -5.2 ps
+   electrical  10 pins up to 385 ps against 320 ps                  51 pins up to 759 ps
+   clocks      clock pin slew 61.6 ps at TT on 1 of 3,174 pins      87 ps on 13 pins
+   ir          1.33% on VDD, 0.90% on VSS (limit 2.0%)              4.43% and 3.74%
+   levels      the lane's run fails                                 the same
+   ==========  ===================================================  ===================================
+
+The slew misses sit at repeater inputs, where a route around a lane came out
+longer than the placement estimate that the repeaters were spaced by. The
+scan shift simulation passed through all 32 chains (12,704 scan flops) and
+the four-state run passed, both on the top-route-2 netlist.
+
+``make flat-timing`` read both levels' netlists and the sign-off run's
+SPEF files, with every loaded driver annotated now (906 drivers without a
+wire: 841 unconnected clock-tree dummy loads and 65 nets that nothing
+reads):
+
+.. table:: Flat timing of top-route-2 with lane-route-3
+
+   ======  ======  ==========  =========  ====================
+   mode    corner  setup (ps)  hold (ps)  lane internal hold
+   ======  ======  ==========  =========  ====================
+   func    slow    -30.4       +18.6      +34.3
+   func    fast    +214.6      -9.2       +1.4
+   shift   slow    +671.3      +26.3      +39.5
+   shift   fast    +955.1      -5.3       +1.4
+   ======  ======  ==========  =========  ====================
+
+Both hold misses run from ``m_result_tready`` to ``u_egress.skid_valid``.
+The port budget counts from the mean clock arrival, and read flat that mean
+takes in the lanes' registers too (245 ps at FF, against 290 ps over the
+top's own registers), so the input's minimum delay starts 45 ps earlier
+than in the top's own sign-off run, which passes hold. The lanes keep the
+1.4 ps of internal hold of their own run.
