@@ -681,7 +681,7 @@ The project's own scripts cover what ``signoff`` does not measure:
 
 The figures in this section are filled from the runs named in the table.
 A figure that has not been measured yet is marked not run.  The whole lane
-passes setup and hold in both modes at every corner in lane-route-2, so the
+passes setup and hold in both modes at every corner in lane-route-3, so the
 chain-walk loop is met there; its own margin is not reported separately.
 The IR figure is the project's own estimate with a global activity of 0.1,
 since sign-off's power check stops on its own parasitics file.
@@ -701,5 +701,6 @@ since sign-off's power check stops on its own parasitics file.
    results per cycle              0.999 or more     1.00000       +test=workload, RTL
    backlog growth                 16 at most        0.00          +test=workload, RTL
    SLVT share, lane and top       32% at most       7.1%, 7.2%    final cell records
-   static IR drop, lane           1.0%              0.57%         own estimate, lane-route-2
+   static IR drop, lane           1.0%              0.67%         own estimate, lane-route-3
+   static IR drop, top            2.0%              1.33%         top-route-2 sign-off
    =============================  ================  ============  ===========================

@@ -10,31 +10,32 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-1)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-2)](runs/jpb_route.png)
 
-The design is **not signed off**. Both levels have been taken through scan
-stitching, clock tree, routing, fill, extraction and GDS by the committed
-flow, and the whole sign-off command has been run on each. The RTL is
-frozen (section below). Every miss stands in `signoff/pending` with its
-figure and cause, and the run records in `runs/` give the details.
+The design is **not signed off**. One `make` run took both levels from
+their synthesis netlists through scan stitching, clock tree, routing, an
+ECO stage, fill, extraction and GDS (lane-route-3, top-route-2), and the
+whole sign-off command has been run on each. The RTL is frozen (section
+below). Every miss stands in `signoff/pending` with its figure and cause,
+and the run records in `runs/` give the details.
 
 Open items of the work so far:
 
-- The lane (lane-route-2) fails four sign-off checks of its own: one router
-  violation where two SRAMs abut, clock pin slew at the typical corner (108
-  ps against 60 ps on 30 pins), three signal pins 10 ps over the slew limit,
-  and the power, ir and parasitics checks, which stop on the command's own
-  parasitics file (a `tool:` row; the own IR estimate stands in).
-- The top (top-route-1) is a first pass: its detailed routing stopped after
-  two router iterations with 1,131 violations, which the sign-off run also
-  finds as DRC markers and 54 LVS shorts, and its electrical repair on
-  routed parasitics did not finish, so long nets lack repeaters (51 slew
-  pins, setup -113 ps on scan-port paths in functional mode). Its static
-  drop is 4.43% against 2.0%, at the reorder-buffer SRAMs. Details are in
-  `runs/jpb_route.rst`.
-- Flat timing of the top with its lanes reads 904 drivers without
-  parasitics, so its figures are partial; the lanes keep their 8.8 ps of
-  internal hold at the fast corner in it.
+- The lane (lane-route-3) passes slack at every corner, routing, drc and
+  lvs. It misses clock pin slew at the typical corner (63.9 ps against 60
+  ps on 13 pins), two signal pins 1 ps over the slew limit, and the power,
+  ir and parasitics checks, which stop because the command's SPEF reader
+  takes a port net's inner node for a pin of the flop named after that
+  port (a `tool:` row; the own IR estimate, 0.67%, stands in).
+- The top (top-route-2) passes routing, drc, lvs, hold and IR (1.33%). It
+  misses setup by 30.4 ps on the steal counter's carry (three endpoints),
+  has 10 repeater inputs up to 385 ps against the 320 ps slew limit and
+  one clock pin at 61.6 ps. Registering the counter's increment would
+  need an RTL change, which the freeze allows on this report.
+- Flat timing of the top with its lanes is fully annotated now. Its hold
+  misses (-9.2 ps in func, -5.3 ps in shift at FF) lie on one input port,
+  whose budget is read from a mean arrival that includes the lanes'
+  registers; the lanes keep 1.4 ps of internal hold.
 - Mutant survivors that change only a latency or a fairness that the
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
@@ -61,20 +62,20 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass, on RTL and on the lane's gate netlist | `signoff` bench, gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+22.0 ps setup, +8.8 ps hold) | lane sign-off, lane-route-2 |
-| top setup and hold | >= 0 | setup -113 ps (scan-port paths, func, SS), hold -5.2 ps (FF) | top sign-off, top-route-1 |
-| top routing, DRC, LVS | clean | 1,131 router violations after two iterations, DRC markers and 54 shorts from them | top-route-1 |
-| top flat timing | >= 0 | func setup -216.9 ps (slow), hold -5.6 ps (fast); partial annotation | `make flat-timing`, top-route-1 |
-| lane clock pin slew at TT | <= 60 ps | 108 ps on 30 of 2,384 pins | lane-route-2 |
-| lane routing, DRC, LVS | clean | 1 router violation; DRC and LVS passed | lane-route-2 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-2 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+15.2 ps setup, +1.4 ps hold) | lane sign-off, lane-route-3 |
+| top setup and hold | >= 0 | setup -30.4 ps (steal counter, func, SS), hold +1.6 ps (FF) | top sign-off, top-route-2 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations) | top-route-2 |
+| top flat timing | >= 0 | func setup -30.4 ps (slow), hold -9.2 ps (fast, one input port); fully annotated | `make flat-timing`, top-route-2 |
+| lane clock pin slew at TT | <= 60 ps | 63.9 ps on 13 of 2,384 pins | lane-route-3 |
+| lane routing, DRC, LVS | clean | clean | lane-route-3 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-3 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 7.1% of 13,527 cells, top 7.2% of 15,867; none sequential or in the clock tree | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 7.1% of 13,652 cells, top 5.9% of 19,835; none sequential or in the clock tree | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.57% (own estimate; sign-off check stops, `tool:`); top 4.43% | `make ir-drop`, lane-route-2; top sign-off, top-route-1 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains, top 32 chains intact (12,704 scan flops); no unknown control output on RTL, lane and top netlists | `make scan-shift-* four-state-*`, lane-route-2, top-route-1 (global-route netlist) |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.67% (own estimate; sign-off check stops, `tool:`); top 1.33% | `make ir-drop`, lane-route-3; top sign-off, top-route-2 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains, top 32 chains intact (12,704 scan flops); no unknown control output | `make scan-shift-* four-state-*`, lane-route-3, top-route-2 |
 
 ## Layout of the repository
 
@@ -110,9 +111,9 @@ also needs the Debian package rumur; it runs outside CI.
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
 
-The sign-off command's power and ir checks stop on the command's own
-parasitics file (see `signoff/pending`); until that is mended, `make
-ir-drop` gives the project's own estimate in their place.
+At the lane the sign-off command's power and ir checks stop on its own
+parasitics file (see `signoff/pending`); there `make ir-drop` gives the
+project's own estimate in their place.
 
 Build results go to `build/`. `make` rebuilds every result from the
 committed files; a stage is redone when the content of its inputs changes.
