@@ -53,6 +53,9 @@ export PORT_BUFFER        = BUFx2_ASAP7_75t_R
 # a repeater at least every 45 um before the repair (see repeaters.tcl)
 export MAX_WIRE_LENGTH    = 45
 export REPEATER_MARGIN    = 25
+# the two buffers that lead a wire round a lane through the spine
+export DETOUR_BUFFER      = BUFx4_ASAP7_75t_R
+export DETOUR_STEP        = 90
 export PLACE_DENSITY      = 0.62
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7

@@ -69,8 +69,14 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 50
 export HOLD_MARGIN        = 15
-# No leaf split (see cts.tcl): a trial with leaves of 8 registers within
-# 16 um ended global route at -181 ps of setup, against +6.8 ps without
+# Leaves are split by span only (see cts.tcl). A trial with leaves of 8
+# registers within 16 um ended global route at -181 ps of setup, against
+# +6.8 ps without. In lane-route-3 the leaves over 50 um of width plus
+# height (up to 72 um, 9 to 15 registers) held the clock pins over 60 ps of
+# slew at TT (63.9 ps at u_slot.older[0]/CLK); no leaf has 24 registers.
+export CTS_LEAF_SINKS     = 24
+export CTS_LEAF_SPAN      = 50
+export CTS_PARENT_SINKS   = 12
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4

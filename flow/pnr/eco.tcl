@@ -41,6 +41,155 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
 
+# ---------------------------------------------------------------- slew swaps
+# The repair above works on setup only. A pin within 3% of the library's
+# 320 ps slew limit at the slow corner, or a register clock pin over 62 ps
+# there (sign-off's clock limit is 60 ps at TT; the worst clock pins of
+# lane-route-3 read 69.2 ps at SS for 63.9 ps at TT), gets its driver swapped
+# to the next faster threshold flavour: a stronger output of the same
+# outline. A swap stays only if no register that it touches loses setup or
+# hold slack below the smaller of its slack before and the margin; a
+# clock buffer's swap moves its registers' clock edge, so their data pins
+# and outputs are read, and a logic swap is judged at the driver's input and
+# output pins.
+set slew_limit 320.0
+set slew_target [expr {$slew_limit * 0.97}]
+set clock_slew_target 62.0
+set setup_floor 10.0
+set hold_floor $::env(HOLD_MARGIN)
+set dont_use [string trim [read [open $::env(DONT_USE_FILE)]]]
+
+proc faster_master {master dont_use} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL} $vt]
+  set name ${base}_ASAP7_75t_$next
+  if {[lsearch -exact $dont_use $name] >= 0} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $name]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+proc worst_slacks {pins} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
+    set s [get_property $pin slack_max]
+    set h [get_property $pin slack_min]
+    if {$s ne "" && $s < $setup} { set setup $s }
+    if {$h ne "" && $h < $hold} { set hold $h }
+  }
+  return [list $setup $hold]
+}
+
+proc sta_pin {inst mterm} {
+  set pin [get_pins -quiet $inst/$mterm]
+  if {[llength $pin] != 1} {
+    error "eco: pin $inst/$mterm not found by the timer"
+  }
+  return $pin
+}
+
+# the pins whose slack a swap of this driver can change
+proc judged_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend pins [sta_pin [$inst getName] [[$iterm getMTerm] getName]]
+    foreach load [$net getITerms] {
+      set li [$load getInst]
+      if {$li eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      set lname [$li getName]
+      set mterm [[$load getMTerm] getName]
+      if {$mterm eq "CLK"} {
+        foreach other [$li getITerms] {
+          set o [[$other getMTerm] getName]
+          if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && $o ne "CLK"} {
+            lappend pins [sta_pin $lname $o]
+          }
+        }
+      } else {
+        lappend pins [sta_pin $lname $mterm]
+      }
+    }
+  }
+  return $pins
+}
+
+proc slew_targets {slew_target clock_slew_target} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    set clock [expr {[get_property $pin is_register_clock]}]
+    if {$slew <= ($clock ? $clock_slew_target : $slew_target)} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} {
+      error "eco: no net found for [get_full_name $pin]"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+          dict set drivers $name $slew
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+set slew_swaps 0
+set slew_kept 0
+for {set round 1} {$round <= 2} {incr round} {
+  set targets [slew_targets $slew_target $clock_slew_target]
+  puts "eco: slew round $round, [dict size $targets] drivers over the targets"
+  foreach name [lsort [dict keys $targets]] {
+    set inst [$block findInst $name]
+    set before [$inst getMaster]
+    set faster [faster_master $before $dont_use]
+    if {$faster eq ""} {
+      puts "eco: slew $name ([$before getName]) has no faster flavour"
+      continue
+    }
+    set pins [judged_pins $inst]
+    lassign [worst_slacks $pins] setup0 hold0
+    $inst swapMaster $faster
+    lassign [worst_slacks $pins] setup1 hold1
+    if {$setup1 < min($setup0, $setup_floor) || $hold1 < min($hold0, $hold_floor)} {
+      $inst swapMaster $before
+      puts [format "eco: slew %s kept as %s (setup %.1f to %.1f, hold %.1f to %.1f)" \
+        $name [$before getName] $setup0 $setup1 $hold0 $hold1]
+      incr slew_kept
+      continue
+    }
+    puts [format "eco: slew %s %s -> %s (%.1f ps; setup %.1f to %.1f, hold %.1f to %.1f)" \
+      $name [$before getName] [$faster getName] [dict get $targets $name] $setup0 $setup1 $hold0 $hold1]
+    incr slew_swaps
+  }
+}
+puts "eco: $slew_swaps slew swaps, $slew_kept refused"
+report_to eco_slew.rpt {
+  report_check_types -max_slew -violators
+}
+
 proc pin_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {

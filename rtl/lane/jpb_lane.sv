@@ -419,22 +419,30 @@ module jpb_lane
       reads = reads + 3'(issue[walker]);
   end
 
+  // The status registers carry a _q suffix: a flop named as its output
+  // port gives the routed netlist an instance and a net of one name.
+  logic [LEVEL_BITS-1:0] sts_level_q;
+  logic [2:0]            sts_node_reads_q;
+
+  assign sts_level      = sts_level_q;
+  assign sts_node_reads = sts_node_reads_q;
+
   // dsp_ready keeps room for the eight beats that can follow its fall.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       dsp_ready <= 1'b0;
-      sts_level <= '0;
+      sts_level_q <= '0;
       sts_offer_entry <= 1'b0;
       sts_offer_split <= 1'b0;
       sts_idle <= 1'b0;
-      sts_node_reads <= '0;
+      sts_node_reads_q <= '0;
     end else begin
       dsp_ready <= ({1'b0, queue_level} + 9'(probe_in)) <= 9'd120;
-      sts_level <= queue_level;
+      sts_level_q <= queue_level;
       sts_offer_entry <= slot_valid[1] & (queue_level != '0) & (queue_level >= ctl_queue_threshold_q);
       sts_offer_split <= |offer;
       sts_idle <= idle;
-      sts_node_reads <= reads;
+      sts_node_reads_q <= reads;
     end
   end
 

@@ -45,6 +45,8 @@ module jpb_reg_core
   logic [4:0]          node_reads_sum;
   logic [2:0]          steals;
   logic [2:0]          noworks;
+  logic [2:0]          steals_q;
+  logic [2:0]          noworks_q;
 
   logic [31:0]         probe_count;
   logic [31:0]         result_count;
@@ -99,6 +101,8 @@ module jpb_reg_core
   end
 
   // ---------------------------------------------------------------- lane status
+  // The per-cycle sums are registered before the counters, so that the
+  // crossbar's delivery flags and the 32-bit carry fall in separate cycles.
   always_comb begin
     node_reads_sum = '0;
     steals         = '0;
@@ -114,9 +118,13 @@ module jpb_reg_core
     if (!core_reset_n) begin
       idle_q       <= '0;
       node_reads_q <= '0;
+      steals_q     <= '0;
+      noworks_q    <= '0;
     end else begin
       idle_q       <= sts_idle;
       node_reads_q <= node_reads_sum;
+      steals_q     <= steals;
+      noworks_q    <= noworks;
     end
   end
 
@@ -151,7 +159,7 @@ module jpb_reg_core
 
   jpb_clock_gate u_steal_gate (
     .clk         (core_clk),
-    .enable      (|steal_delivered || !core_reset_n),
+    .enable      (steals_q != '0 || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (steal_clk)
   );
@@ -160,12 +168,12 @@ module jpb_reg_core
     if (!core_reset_n)
       steal_count <= '0;
     else
-      steal_count <= steal_count + 32'(steals);
+      steal_count <= steal_count + 32'(steals_q);
   end
 
   jpb_clock_gate u_nowork_gate (
     .clk         (core_clk),
-    .enable      (|nowork_delivered || !core_reset_n),
+    .enable      (noworks_q != '0 || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (nowork_clk)
   );
@@ -174,7 +182,7 @@ module jpb_reg_core
     if (!core_reset_n)
       nowork_count <= '0;
     else
-      nowork_count <= nowork_count + 32'(noworks);
+      nowork_count <= nowork_count + 32'(noworks_q);
   end
 
   jpb_clock_gate u_node_read_gate (
