@@ -212,3 +212,56 @@ synthesis would let the command's own check run. The own IR estimate on
 lane-route-3 is 4.00 mV on VDD and 4.67 mV on VSS (0.67% against 1.0%).
 The scan shift simulation (six chains of 394 to 398 flops) and the
 four-state run passed on the lane-route-3 netlist.
+
+4. lane-route-4
+===============
+
+The fourth pass follows two findings of lane-route-3 and one RTL change:
+
+- The status registers of the lane now carry a ``_q`` suffix
+  (``sts_level_q``, ``sts_node_reads_q``), so that no flop shares its name
+  with a port net. This is an RTL change after the freeze; its reason is the
+  parasitics failure of lane-route-3 above.
+- After the tree, a leaf whose registers spread over more than 50 um of
+  width plus height is split (``CTS_LEAF_SPAN``; the register count alone
+  splits no leaf at 24). In this pass one leaf was split.
+- The ECO stage swaps, after its setup repair, the driver of any pin within
+  3% of the 320 ps slew limit at SS, and the buffer of any register clock
+  pin over 62 ps there, to the next faster threshold flavour. A swap stays
+  only where no register that it touches drops below the smaller of its
+  slack before and the margin.
+
+.. table:: Stage figures of lane-route-4
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   detailed placement   +75.1       +2.3       0             5,114
+   tree, before repair  +67.4       -50.2      0             -
+   tree, repaired       +18.4       +14.9      2,108         5,423
+   global route         -33.3       +10.4      102           5,433
+   routed, before ECO   -63.3       +8.9       -             5,433
+   after ECO            +15.8       +8.9       -             5,433
+   ===================  ==========  =========  ============  ==============
+
+The miss after routing was the walk loop into ``u_banks.g_bank[0]``
+through ``_10034_`` (an AOI21xp5 at 276 ps of slew); the setup repair
+swapped it and ``_10035_`` to SLVT. The slew step swapped one clock buffer,
+``clkbuf_3_3_0_u_slot.second_clk``, to SLVT (76.0 ps at SS before). The
+router reached zero violations.
+
+Sign-off (``signoff run signoff/jpb_lane.toml``, whole, on lane-route-4):
+setup +13.3 ps and hold +8.9 ps over both modes and all three corners;
+parasitics, power (27.4 mW on the workload at TT) and ir (0.28% on VSS,
+0.26% on VDD, against 1.0%) now run and pass, as do electrical (worst
+slew 271.7 ps at SS), routing, drc and lvs. The one open check is clock
+pin slew at TT: 69.9 ps on 10 of 2,384 pins, all on the leaf of
+``clkbuf_3_3_0_u_slot.second_clk``. Its ten registers lie within 5 x 4 um,
+but the tree builder placed the leaf buffer 36 um east and 27 um south of
+them, beside a dummy load (``clkload22``) that it uses for balancing, so
+the 60 um leaf wire sets the slew. The split judges the registers' spread
+and not the buffer's distance, and the SLVT swap was not enough. Moving
+such a buffer to its registers would shift that wire to the level above; it
+was not tried in this pass. The scan shift simulation (six chains of 394 to
+398 flops, 2,384 scan flops) and the four-state run passed on the
+lane-route-4 netlist.
