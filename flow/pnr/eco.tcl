@@ -169,6 +169,17 @@ for {set round 1} {$round <= 2} {incr round} {
       puts "eco: slew $name ([$before getName]) has no faster flavour"
       continue
     }
+    # Flops and clock buffers stay LVT or RVT (specification, cell list).
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock && [string match "*_SL" [$faster getName]]} {
+      puts "eco: slew $name ([$before getName]) drives a clock and stays LVT"
+      continue
+    }
     set pins [judged_pins $inst]
     lassign [worst_slacks $pins] setup0 hold0
     $inst swapMaster $faster
