@@ -209,7 +209,9 @@ read 0.
    =======  ================  ======  ========  ===========================================
 
 Counters are 32 bits and wrap.  A core reset clears them; a cfg reset alone
-does not.
+does not.  STEAL_COUNT, NOWORK_COUNT and NODE_READ_COUNT take in a cycle's
+events one core cycle after that cycle, so a snapshot can miss the events
+of the last cycle before it.
 
 A disabled lane receives no new probes and sends no new steal requests, and
 nothing else changes for it.  It finishes the probes in its queue, its walks

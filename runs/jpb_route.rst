@@ -257,3 +257,59 @@ takes in the lanes' registers too (245 ps at FF, against 290 ps over the
 top's own registers), so the input's minimum delay starts 45 ps earlier
 than in the top's own sign-off run, which passes hold. The lanes keep the
 1.4 ps of internal hold of their own run.
+
+8. top-route-3
+==============
+
+The third pass of the top takes the registered steal and no-work sums of
+the register block (an RTL change after the freeze, for the steal-count
+carry of top-route-2), the views of lane-route-4, and a detour step in the
+repeater stage: a two-pin wire whose ends lie on either side of a lane,
+within its rows, is led through the spine by a chain of BUFx4 buffers at
+most 90 um apart, since above a lane the top routes north-south only. It
+led 29 wires with 84 buffers. The ECO stage's slew step first made clock
+buffers SLVT; the cell record caught that, the step was limited to LVT for
+clock drivers, and the ECO and final stages of both levels were run again.
+
+.. table:: Stage figures of top-route-3 (flow's own timing)
+
+   ===================  ==========  =========  ==============
+   stage                setup (ps)  hold (ps)  area (um2)
+   ===================  ==========  =========  ==============
+   repeaters            -626.9      -          43,911
+   resize               +0.3        -          43,907
+   detailed placement   +2.5        +16.3      -
+   tree, repaired       -66.9       +8.4       44,520
+   global route         -52.8       -1.3       -
+   routed, after ECO    -8.9        -2.6       44,537
+   ===================  ==========  =========  ==============
+
+The router reached zero violations. Sign-off (``signoff run
+signoff/jpb.toml``, whole, on top-route-3) ended in SIGNOFF FAIL with 17
+checks passed, among them routing, drc, lvs, grid, macros, sdc and
+electrical: the detours cleared the ten slew misses of top-route-2.
+Slack is open at -4.0 ps of setup on one input-port path
+(``s_probe_tuser[11]`` to ``u_ingress.ready_q``) and -2.5 ps of hold at FF
+into the write enable of one ROB macro; the steal-count miss is gone.
+
+Two faults of this pass's own flow decide the rest:
+
+- The detour step named each buffer and its output net alike. The netlist
+  reader of gatesim, equiv, rtl, structure, crossings, power and ir
+  refuses such a netlist (a cell named as an existing signal), the SPEF
+  reader leaves those 74 nets partly annotated (parasitics), and the
+  project's flat timing stops as incomplete on the same nets. The step now
+  gives its nets a ``_net`` suffix; that form has not been run.
+- The repair after the tree put SLVT buffers on two long clock nets, and
+  the tree builder hung registers of the register block and the reset
+  synchronisers in the east band's south on leaves whose buffers stand in
+  the channel between the south lanes, so those leaf wires cross a lane and
+  detour through the spine: 30 clock pins up to 272.4 ps of slew at TT.
+  The clock repair now takes SLVT cells on clock nets to their LVT twins
+  (not yet run); the leaves that cross a lane are not yet handled.
+
+The project's scan shift trace of this netlist also stops (a reset
+synchroniser's first stage not recognised, scan enable pins not traced
+to ``scan_en``); its cause is not yet found. The four-state run of the top stops at
+compilation on the same name clash (Icarus: ``detour10_05603`` already
+declared as a net). The pictures under runs/ are of this pass.

@@ -7,19 +7,18 @@ jpb,bench_result_rate,1
 jpb,bench_steals,0
 jpb,bench_stream_end_ns,127327
 jpb,bench_stream_start_ns,1888.11
-jpb,cell_area_um2,2700.92
+jpb,cell_area_um2,2766.6
 jpb,core_area_um2,65363.5
 jpb,die_area_um2,65881.6
 jpb,excepted_endpoints,372
 jpb,exceptions,14
-jpb,hold_slack_ns,0.001553
+jpb,hold_slack_ns,-0.002547
 jpb,max_delays_ns,1.25
 jpb,period_ns,1.25
-jpb,power_mw,56.723
-jpb,setup_slack_ns,-0.030403
-jpb,synth_cells,12056
-jpb,timed_endpoints,16618
-jpb,wire_length_um,249011
+jpb,setup_slack_ns,-0.004018
+jpb,synth_cells,12092
+jpb,timed_endpoints,16642
+jpb,wire_length_um,254281
 jpb_lane,bench_backlog_growth,0
 jpb_lane,bench_in_flight_peak,70
 jpb_lane,bench_mean_walk,4.4478
@@ -36,7 +35,7 @@ jpb_lane,exceptions,2
 jpb_lane,hold_slack_ns,0.008909
 jpb_lane,period_ns,1.25
 jpb_lane,power_mw,27.3609
-jpb_lane,setup_slack_ns,0.013304
+jpb_lane,setup_slack_ns,0.013209
 jpb_lane,synth_cells,10658
 jpb_lane,timed_endpoints,10758
 jpb_lane,wire_length_um,102046

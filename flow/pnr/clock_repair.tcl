@@ -19,6 +19,29 @@ report_to clock_repair_before.rpt {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+# Flops and clock buffers stay LVT or RVT (specification, cell list). The
+# repair above put two SLVT buffers on long clock nets of top-route-3; any
+# such buffer goes to its LVT twin, which has the same outline and pins.
+set clock_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      if {$twin eq "NULL"} {
+        error "clock repair: no LVT twin of [$master getName]"
+      }
+      $inst swapMaster $twin
+      incr clock_swaps
+      break
+    }
+  }
+}
+puts "clock repair: $clock_swaps SLVT cells on clock nets taken to LVT"
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 legalise

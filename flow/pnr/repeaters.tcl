@@ -140,6 +140,8 @@ foreach net [$block getNets] {
   }
   lappend detours [list $net $load [lindex $best 0] $px $py $qx $qy]
 }
+# The nets are named apart from the buffers: in top-route-3 a buffer and
+# its net of one name left 74 nets partly annotated in sign-off's SPEF.
 # Along the three legs (up to the corridor, along it, down to the load)
 # the buffers stand at equal steps of at most DETOUR_STEP um, inserted from
 # the load back to the driver. A trial at the 45 um of the repair above gave
@@ -186,7 +188,7 @@ foreach detour $detours {
     lassign $point x y1
     set buffer [insert_buffer -buffer_cell $::env(DETOUR_BUFFER) -load_pins $next \
       -location [list [expr {$x / $micron}] [expr {$y1 / $micron}]] \
-      -buffer_name detour${index}_$part -net_name detour${index}_$part]
+      -buffer_name detour${index}_$part -net_name detour${index}_${part}_net]
     set name [get_full_name $buffer]
     set next [get_pins -quiet $name/A]
     if {[llength $next] != 1} {

@@ -10,32 +10,34 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-2)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-3)](runs/jpb_route.png)
 
-The design is **not signed off**. One `make` run took both levels from
-their synthesis netlists through scan stitching, clock tree, routing, an
-ECO stage, fill, extraction and GDS (lane-route-3, top-route-2), and the
-whole sign-off command has been run on each. The RTL is frozen (section
-below). Every miss stands in `signoff/pending` with its figure and cause,
-and the run records in `runs/` give the details.
+The design is **not signed off**. `make` took both levels from their
+synthesis netlists through scan stitching, clock tree, routing, an ECO
+stage, fill, extraction and GDS (lane-route-4, top-route-3; their ECO and
+final stages were run a second time by hand after a fix of the ECO stage),
+and the whole sign-off command has been run on each. The RTL is frozen
+(section below). Every miss stands in `signoff/pending` with its figure and
+cause, and the run records in `runs/` give the details.
 
 Open items of the work so far:
 
-- The lane (lane-route-3) passes slack at every corner, routing, drc and
-  lvs. It misses clock pin slew at the typical corner (63.9 ps against 60
-  ps on 13 pins), two signal pins 1 ps over the slew limit, and the power,
-  ir and parasitics checks, which stop because the command's SPEF reader
-  takes a port net's inner node for a pin of the flop named after that
-  port (a `tool:` row; the own IR estimate, 0.67%, stands in).
-- The top (top-route-2) passes routing, drc, lvs, hold and IR (1.33%). It
-  misses setup by 30.4 ps on the steal counter's carry (three endpoints),
-  has 10 repeater inputs up to 385 ps against the 320 ps slew limit and
-  one clock pin at 61.6 ps. Registering the counter's increment would
-  need an RTL change, which the freeze allows on this report.
-- Flat timing of the top with its lanes is fully annotated now. Its hold
-  misses (-9.2 ps in func, -5.3 ps in shift at FF) lie on one input port,
-  whose budget is read from a mean arrival that includes the lanes'
-  registers; the lanes keep 1.4 ps of internal hold.
+- The lane (lane-route-4) passes 26 of the command's checks, among them
+  slack at every corner (+13.3 ps setup, +8.9 ps hold), electrical,
+  parasitics, power, ir (0.28%), routing, drc and lvs. Its one open check
+  is clock pin slew at TT: 69.9 ps against 60 ps on the 10 registers of one
+  leaf, whose buffer the tree builder placed 60 um from them.
+- The top (top-route-3) passes routing, drc, lvs, grid and electrical (the
+  new detour chains cleared the ten slew misses of top-route-2), and the
+  steal-count setup miss is gone. It misses setup by 4.0 ps on one input
+  port path and hold by 2.5 ps on one ROB write enable, has 30 clock pins
+  up to 272 ps of slew on leaves that cross a lane, and its gate-level
+  checks (gatesim, equiv, rtl, structure, crossings, power, ir,
+  parasitics), flat timing, scan shift and four-state runs stop on one
+  fault of the flow: the detour step gave a buffer and its net one name.
+  That step and the clock repair (which put two SLVT buffers on clock
+  nets) are corrected in the flow but not yet run; top-route-2, on the RTL
+  before the freeze changes, had passed those checks.
 - Mutant survivors that change only a latency or a fairness that the
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
@@ -50,6 +52,13 @@ core with the lanes and SRAMs, top-route-1). From here on an
 RTL change needs a reason from a report, a review row or a failing test,
 and coverage runs in CI.
 
+Changes since the freeze, each with its reason:
+
+| change | reason |
+|---|---|
+| The lane's status registers are `sts_level_q` and `sts_node_reads_q`, assigned to the ports of the old names. | Lane sign-off of lane-route-3, parasitics: a flop named as its port net made the SPEF reader drop the net's node, and power and ir stopped. They pass on lane-route-4. |
+| The top registers the per-cycle steal and no-work sums (`steals_q`, `noworks_q`) ahead of their counters and clock gates. | Top sign-off of top-route-2, slack: setup -30.4 ps from the crossbar's delivery flags through the sum into the 32-bit carry of `steal_count`. The counts now lag their events by one cycle, as the node-read count already did (interface description, register map). |
+
 ## Targets and results
 
 The table below compares the specification's targets with the latest
@@ -62,20 +71,20 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass, on RTL and on the lane's gate netlist | `signoff` bench, gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+15.2 ps setup, +1.4 ps hold) | lane sign-off, lane-route-3 |
-| top setup and hold | >= 0 | setup -30.4 ps (steal counter, func, SS), hold +1.6 ps (FF) | top sign-off, top-route-2 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations) | top-route-2 |
-| top flat timing | >= 0 | func setup -30.4 ps (slow), hold -9.2 ps (fast, one input port); fully annotated | `make flat-timing`, top-route-2 |
-| lane clock pin slew at TT | <= 60 ps | 63.9 ps on 13 of 2,384 pins | lane-route-3 |
-| lane routing, DRC, LVS | clean | clean | lane-route-3 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-3 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+13.3 ps setup, +8.9 ps hold) | lane sign-off, lane-route-4 |
+| top setup and hold | >= 0 | setup -4.0 ps (one input port, func, SS), hold -2.5 ps (one ROB write enable, FF) | top sign-off, top-route-3 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations) | top-route-3 |
+| top flat timing | >= 0 | stops as incomplete (74 detour nets partly annotated); on top-route-2: setup -30.4 ps, hold -9.2 ps | `make flat-timing`, top-route-3 |
+| lane clock pin slew at TT | <= 60 ps | 69.9 ps on 10 of 2,384 pins | lane-route-4 |
+| lane routing, DRC, LVS | clean | clean | lane-route-4 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-4 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 7.1% of 13,652 cells, top 5.9% of 19,835; none sequential or in the clock tree | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,584 cells, none sequential or in the clock tree (lane-route-4); top 5.1% of 20,478, with 2 SLVT buffers on clock nets from the clock repair (top-route-3, listed in signoff/pending) | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.67% (own estimate; sign-off check stops, `tool:`); top 1.33% | `make ir-drop`, lane-route-3; top sign-off, top-route-2 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains, top 32 chains intact (12,704 scan flops); no unknown control output | `make scan-shift-* four-state-*`, lane-route-3, top-route-2 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.28% (sign-off, workload activity); top not run (check stops, see signoff/pending), 1.33% on top-route-2 | lane sign-off, lane-route-4; top-route-3 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-4); top: both stop on top-route-3 (see signoff/pending), passed on top-route-2 (32 chains, 12,704 flops) | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
@@ -111,9 +120,9 @@ also needs the Debian package rumur; it runs outside CI.
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
 
-At the lane the sign-off command's power and ir checks stop on its own
-parasitics file (see `signoff/pending`); there `make ir-drop` gives the
-project's own estimate in their place.
+`make ir-drop` gives the project's own static IR estimate; it stood in
+for the lane's power and ir checks while those stopped (up to lane-route-3)
+and is kept as a cross-check.
 
 Build results go to `build/`. `make` rebuilds every result from the
 committed files; a stage is redone when the content of its inputs changes.
