@@ -77,6 +77,10 @@ export HOLD_MARGIN        = 15
 export CTS_LEAF_SINKS     = 24
 export CTS_LEAF_SPAN      = 50
 export CTS_PARENT_SINKS   = 12
+# Registers and leaf buffers further apart than this are brought together
+# after the tree (cts.tcl, far sinks).
+export CTS_LEAF_REACH     = 40
+export CTS_REACH_SINKS    = 24
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4

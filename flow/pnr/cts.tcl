@@ -157,6 +157,145 @@ if {$split} {
     $skipped left whole to keep their parents at $::env(CTS_PARENT_SINKS) sinks at most"
 }
 
+# ---------------------------------------------------------------- far sinks
+# The tree builder clusters by place, then joins clusters to the nearest
+# tap of its tree, which does not see the lanes at the top: in top-route-3
+# four registers of the register block in the east band's south hung on a
+# leaf whose buffer stood in the channel between the south lanes, 160 um
+# away (clknet_4_10__leaf_core_clk_regs), and the wire crossed a lane,
+# where the top routes north-south only, to 272 ps of slew at TT. In a
+# lane, a leaf buffer stood 45 um from its ten registers beside a dummy
+# load (clkbuf_3_3_0_u_slot.second_clk, 69.9 ps at TT in lane-route-4).
+# A register more than CTS_LEAF_REACH um (Manhattan) from its leaf buffer
+# moves to the nearest leaf of the same tree level and root whose buffer
+# is within CTS_LEAF_REACH um and under half the old distance, and that
+# then drives at most CTS_REACH_SINKS registers; a leaf whose buffer then
+# still stands over CTS_LEAF_REACH um from the centre of its registers is
+# moved there with its dummy loads.
+proc leaf_root {net} {
+  # the clock net above the chain of buffers that ends at this leaf, and
+  # the number of buffers in that chain
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list [$net getName] $depth]
+}
+
+proc is_register_clock {term} {
+  return [expr {[[$term getMTerm] getName] eq "CLK" \
+    && [string match "*DF*" [[[$term getInst] getMaster] getName]]}]
+}
+
+set reach_set [expr {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""}]
+if {$reach_set} {
+  set reach [expr {round($::env(CTS_LEAF_REACH) * $micron)}]
+  set leaf_info {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[is_register_clock $term]} {
+        lappend registers $term
+      }
+    }
+    if {$driver eq "" || [llength $registers] == 0 \
+        || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    dict set leaf_info [$net getName] [list $net $driver $dx $dy [leaf_root $net] [llength $registers]]
+  }
+  set moved_sinks 0
+  foreach name [lsort [dict keys $leaf_info]] {
+    lassign [dict get $leaf_info $name] net driver dx dy root
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || ![is_register_clock $term]} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] sx sy
+      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {min($distance / 2, $reach)}]
+      foreach other [lsort [dict keys $leaf_info]] {
+        lassign [dict get $leaf_info $other] onet odriver ox oy oroot ocount
+        if {$other eq $name || $oroot ne $root || $ocount >= $::env(CTS_REACH_SINKS)} {
+          continue
+        }
+        set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$d < $best_distance} {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set target [lindex [dict get $leaf_info $best] 0]
+      $term disconnect
+      $term connect $target
+      dict set leaf_info $best [lreplace [dict get $leaf_info $best] 5 5 \
+        [expr {[lindex [dict get $leaf_info $best] 5] + 1}]]
+      puts "cts: [[$term getInst] getName] from $name\
+        ([format %.1f [expr {double($distance) / $micron}]] um) to $best\
+        ([format %.1f [expr {double($best_distance) / $micron}]] um)"
+      incr moved_sinks
+    }
+  }
+  set moved_leaves 0
+  foreach name [lsort [dict keys $leaf_info]] {
+    lassign [dict get $leaf_info $name] net driver dx dy
+    set sx 0
+    set sy 0
+    set count 0
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal] && [is_register_clock $term]} {
+        lassign [[$term getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    $driver setLocation $cx $cy
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] && [string match "clkload*" [$inst getName]]} {
+        $inst setLocation $cx $cy
+      }
+    }
+    puts "cts: leaf buffer [$driver getName] moved\
+      [format %.1f [expr {double($distance) / $micron}]] um to its $count registers"
+    incr moved_leaves
+  }
+  puts "cts: $moved_sinks registers moved to a nearer leaf, $moved_leaves leaf buffers\
+    moved to their registers (reach $::env(CTS_LEAF_REACH) um)"
+}
+
 # ---------------------------------------------------------------- SRAM clocks on
 # Each SRAM gets a buffer of its own at its clock pin, driven from the input
 # of the nearest ungated leaf, so that it is clocked with the registers
