@@ -201,6 +201,112 @@ report_to eco_slew.rpt {
   report_check_types -max_slew -violators
 }
 
+# ---------------------------------------------------------------- hold swaps
+# Hold is repaired on estimated wires after the tree and at global route;
+# the detailed route can still take an endpoint a few ps below zero at the
+# fast corner (top-route-3: -2.5 ps at a ROB bank's write enable, wen_in,
+# read alike here and by sign-off). A delay cell there would need the
+# router again, and a trial of that on the routed top started the whole
+# detailed route over. Instead, the cells of each path under hold_target ps
+# are swapped to the next slower threshold flavour (SLVT to LVT, LVT to
+# RVT), the data path's own cells from the endpoint back to the launching
+# register, until the endpoint reaches the target. A swap stays only if the
+# endpoint gains and no pin that the cell drives or clocks loses setup
+# slack below the smaller of its slack before and setup_floor.
+set hold_target 5.0
+
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {L R SL L} $vt]]
+  if {$slower eq "NULL"} {
+    return ""
+  }
+  return $slower
+}
+
+proc hold_paths {target} {
+  return [find_timing_paths -path_delay min -slack_max $target \
+    -group_path_count 1000 -endpoint_path_count 1]
+}
+
+# an endpoint's hold slack, looked up afresh since a swap renews pins
+proc end_hold {name is_pin} {
+  set object [expr {$is_pin ? [get_pins $name] : [get_ports $name]}]
+  return [get_property $object slack_min]
+}
+
+set hold_swaps 0
+set hold_left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [hold_paths $hold_target]
+  puts "eco: hold round $round, [llength $paths] endpoints under $hold_target ps"
+  if {[llength $paths] == 0} {
+    break
+  }
+  # The timer's paths go stale once a cell is swapped, so the endpoints
+  # and their cells are read out first.
+  set work {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+        set cells [linsert $cells 0 $inst]
+      }
+    }
+    lappend work [list [get_full_name $endpoint] \
+      [expr {[llength [get_pins -quiet [get_full_name $endpoint]]] == 1}] $cells]
+  }
+  set hold_left {}
+  set changed 0
+  foreach item $work {
+    lassign $item end_name is_pin cells
+    foreach inst $cells {
+      set hold0 [end_hold $end_name $is_pin]
+      if {$hold0 >= $hold_target} {
+        break
+      }
+      set cell [$inst getName]
+      set before [$inst getMaster]
+      set slower [slower_master $before]
+      if {$slower eq ""} {
+        continue
+      }
+      set pins [judged_pins $inst]
+      lassign [worst_slacks $pins] setup0
+      $inst swapMaster $slower
+      set hold1 [end_hold $end_name $is_pin]
+      lassign [worst_slacks $pins] setup1
+      if {$hold1 <= $hold0 || $setup1 < min($setup0, $setup_floor)} {
+        $inst swapMaster $before
+        continue
+      }
+      puts [format "eco: hold %s %s -> %s at %s (hold %.1f to %.1f, setup %.1f to %.1f)" \
+        $cell [$before getName] [$slower getName] $end_name $hold0 $hold1 $setup0 $setup1]
+      incr hold_swaps
+      incr changed
+    }
+    set hold_end [end_hold $end_name $is_pin]
+    if {$hold_end < $hold_target} {
+      lappend hold_left [format "%s %.1f" $end_name $hold_end]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps hold swaps, [llength $hold_left] endpoints left under $hold_target ps"
+foreach entry $hold_left {
+  puts "eco: hold left $entry"
+}
+
 proc pin_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
