@@ -27,15 +27,15 @@ jpb_lane,bench_result_rate,1
 jpb_lane,bench_steals,0
 jpb_lane,bench_stream_end_ns,127327
 jpb_lane,bench_stream_start_ns,1888.11
-jpb_lane,cell_area_um2,1865.04
+jpb_lane,cell_area_um2,1862.94
 jpb_lane,core_area_um2,9642.4
 jpb_lane,die_area_um2,9836.95
 jpb_lane,excepted_endpoints,0
 jpb_lane,exceptions,2
-jpb_lane,hold_slack_ns,0.008909
+jpb_lane,hold_slack_ns,0.006841
 jpb_lane,period_ns,1.25
-jpb_lane,power_mw,27.3609
-jpb_lane,setup_slack_ns,0.013209
+jpb_lane,power_mw,27.3512
+jpb_lane,setup_slack_ns,0.010791
 jpb_lane,synth_cells,10658
 jpb_lane,timed_endpoints,10758
-jpb_lane,wire_length_um,102046
+jpb_lane,wire_length_um,101703

@@ -73,6 +73,8 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 30
 export HOLD_MARGIN        = 15
+# hold repair held to setup (load.tcl, hold_repair_args)
+export HOLD_ALLOW_SETUP   = 0
 # leaves split after the tree (see cts.tcl)
 export CTS_LEAF_SINKS     = 8
 export CTS_LEAF_SPAN      = 16

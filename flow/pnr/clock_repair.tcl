@@ -43,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock repair: $clock_swaps SLVT cells on clock nets taken to LVT"
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]
 legalise
 check_placement -verbose
 global_connect

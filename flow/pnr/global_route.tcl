@@ -33,7 +33,7 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]
 legalise
 check_placement -verbose
 global_connect

@@ -230,3 +230,16 @@ proc check_supplies {{legal 1}} {
     }
   }
 }
+
+# Hold repair may break setup unless HOLD_ALLOW_SETUP is 0. At the top, in
+# top-route-4's tree stage, the repair that was allowed to break setup put
+# 4,419 delay cells, some on setup-critical paths (a lane output to the
+# steal arbiter through four HB4xp67 of 100 to 114 ps each at SS), and took
+# setup from -98 to -155 ps; held to setup, it put 2,348 and ended at
+# -3.2 ps, leaving hold misses to the next repairs and the ECO stage.
+proc hold_repair_args {} {
+  if {[info exists ::env(HOLD_ALLOW_SETUP)] && $::env(HOLD_ALLOW_SETUP) eq "0"} {
+    return {-max_buffer_percent 40}
+  }
+  return {-allow_setup_violations}
+}
