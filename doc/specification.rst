@@ -681,8 +681,8 @@ The project's own scripts cover what ``signoff`` does not measure:
 
 The figures in this section are filled from the runs named in the table.
 A figure that has not been measured yet is marked not run.  The whole lane
-passes setup and hold in both modes at every corner in lane-route-4, so the
-chain-walk loop is met there; its own margin is not reported separately.
+passes setup and hold in both modes at every corner in lane-route-5 (and
+lane-route-4), so the chain-walk loop is met there; its own margin is not reported separately.
 The lane's IR figure is sign-off's, on the workload's activity at TT. All
 power and IR figures rest on the SRAMs' typical-only views and are
 estimates.
@@ -692,16 +692,16 @@ estimates.
    =============================  ================  ============  ===========================
    figure                         plan              measured      run
    =============================  ================  ============  ===========================
-   lane cell area                 2,680 um2 (est.)  1,865 um2     lane-route-4 sign-off
+   lane cell area                 2,680 um2 (est.)  1,863 um2     lane-route-5 sign-off
    lane outline                   120 x 100 um      108 x 91 um   lane-route-2
    lane utilization at placement  52%               52%           lane-route-2 floorplan
    top outline                    340 x 230 um      311 x 212 um  top-route-1
-   chain-walk loop slack          0 ps or more      met           lane sign-off, lane-route-4
+   chain-walk loop slack          0 ps or more      met           lane sign-off, lane-route-5
    spine congestion               about 51%         18% (M2)      top-route-1 global route
    probes per cycle               1.0 or more       1.0000        +test=workload, RTL
    results per cycle              0.999 or more     1.00000       +test=workload, RTL
    backlog growth                 16 at most        0.00          +test=workload, RTL
    SLVT share, lane and top       32% at most       7.1%, 7.2%    final cell records
-   static IR drop, lane           1.0%              0.28%         lane-route-4 sign-off
+   static IR drop, lane           1.0%              0.27%         lane-route-5 sign-off
    static IR drop, top            2.0%              1.33%         top-route-2 sign-off
    =============================  ================  ============  ===========================

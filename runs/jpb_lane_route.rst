@@ -265,3 +265,51 @@ such a buffer to its registers would shift that wire to the level above; it
 was not tried in this pass. The scan shift simulation (six chains of 394 to
 398 flops, 2,384 scan flops) and the four-state run passed on the
 lane-route-4 netlist.
+
+5. lane-route-5
+===============
+
+The fifth pass changes the clock tree step after the build (``cts.tcl``,
+far sinks): a register more than ``CTS_LEAF_REACH`` (40 um, Manhattan)
+from its leaf buffer moves to the nearest leaf of the same root and level
+whose buffer lies within that reach and under half the old distance, and
+a leaf buffer that still stands over 40 um from the centre of its
+registers moves there with its dummy loads. In this pass 16 registers
+moved to a nearer leaf and 9 leaf buffers moved to their registers, among
+them ``clkbuf_3_3_0_u_slot.second_clk`` (57.7 um), the leaf of
+lane-route-4's slew miss. The ECO stage now also has a hold step (slower
+threshold flavour along paths under 5 ps of hold at FF); in this pass it
+found no such endpoint and swapped nothing.
+
+.. table:: Stage figures of lane-route-5 (flow's own timing)
+
+   ===================  ==========  =========  ============  ==============
+   stage                setup (ps)  hold (ps)  hold buffers  area (um2)
+   ===================  ==========  =========  ============  ==============
+   detailed placement   +75.1       +2.3       0             -
+   tree, before repair  +75.4       -50.4      0             -
+   tree, repaired       +10.6       +14.9      2,094         5,421
+   global route         -89.3       +4.3       -             -
+   global route, rep.   +6.0        +9.6       91            5,431
+   routed, after ECO    +10.0       +6.8       -             5,431
+   ===================  ==========  =========  ============  ==============
+
+The router reached zero violations. Sign-off (``signoff run
+signoff/jpb_lane.toml --record``, whole, on lane-route-5) ended in
+**SIGNOFF PASS** with 27 checks passed: setup +10.8 ps (SS, an input port
+``stl_in_work[42]`` to its register) and hold +6.8 ps (FF) over both modes
+and all three corners; clock pin slew at TT 48.1 ps at worst against 60 ps
+(0 of 2,384 pins over); electrical worst slew 213.8 ps at TT; power
+27.35 mW at TT on the workload; ir drop 0.26% on VDD and 0.27% on VSS
+against 1.0%; routing, drc and lvs clean. Its power and ir figures rest on
+the SRAM macros' abstract Liberty power and are estimates. The scan shift
+simulation (six chains of 394 to 398 flops, 2,384 scan flops, all shifted
+intact) and the four-state run (2,400 cycles after reset, no unknown
+control sample) passed on the lane-route-5 netlist.
+
+The lane's pre-route stages ran with the flow of this pass; the flow's
+common files (``load.tcl``) and the ECO script were edited after the
+lane's stages were stamped, with the lane's behaviour left as it was run
+(the hold-repair option defaults to the lane's setting, and the ECO hold
+step found nothing), so the next ``make`` reruns the lane's stages and is
+expected to give the same database.

@@ -313,3 +313,55 @@ synchroniser's first stage not recognised, scan enable pins not traced
 to ``scan_en``); its cause is not yet found. The four-state run of the top stops at
 compilation on the same name clash (Icarus: ``detour10_05603`` already
 declared as a net). The pictures under runs/ are of this pass.
+
+9. top-route-4 (stopped at detailed route)
+==========================================
+
+The fourth pass takes the views of lane-route-5, the detour nets' new
+names, the clock repair's SLVT-to-LVT step, and the far-sink step after
+the tree (``CTS_LEAF_REACH`` 40 um, ``CTS_REACH_SINKS`` 12): 18 registers
+moved to a nearer leaf, among them the four of the register block that
+had hung on ``clknet_4_10__leaf_core_clk_regs`` 160 um away across a lane,
+and three leaf buffers moved to their registers (``clkbuf_4_1__f``, 76 um,
+and the clock wire buffers behind top-route-3's slow pins, 62 and 104
+um). The 30 clock pins of top-route-3's slew miss are the registers of
+exactly these four leaves (4 + 8 + 6 + 12).
+
+The tree stage ended at -155.1 ps of setup and -18.6 ps of hold, and
+global route, after its repair, at -114.1 ps; the pass was stopped in the
+detailed route. The worst path at global route ran from ``u_rob.head[1]``
+into a ROB macro's read address through three HB4xp67 delay cells of 114
+to 148 ps each at SS. Trials on the tree stage's database, each repair run
+alone (flow's own timing, placement parasitics):
+
+.. table:: Tree-stage trials of top-route-4
+
+   =====================================  ==========  =========  ============
+   trial                                  setup (ps)  hold (ps)  hold buffers
+   =====================================  ==========  =========  ============
+   as run                                 -155.1      -18.6      4,419
+   without the far-sink step              -155.1      -18.6      4,433
+   without the SLVT-to-LVT step           -155.1      +10.6      4,237
+   hold repair held to setup              -3.2        -18.6      2,348
+   =====================================  ==========  =========  ============
+
+Before repair the tree stood at -98.5 ps of setup and -153.0 ps of hold.
+Most of the hold demand is at the ROB macros: their write registers sit
+behind clock gates on the tree's gated branch, at 287 ps at FF, while the
+macros' clocks hang on the ungated branch at 404 to 410 ps, and the macros
+ask 55 ps of hold. Driving the macros' clock buffers from the leaf nets
+instead of the level above moved their clock by 6 ps only (trial), so
+that change was dropped. The repair that was allowed to break setup paid
+for hold with the delay cells on setup-critical paths (a lane's
+``sts_offer_entry`` to ``u_steal_arbiter.donating[1]`` through four
+HB4xp67); held to setup it leaves the last hold misses to the global-route
+repair and the ECO stage's hold step. The top now runs its hold repairs
+held to setup (``HOLD_ALLOW_SETUP = 0``); the far-sink step stays, since
+it changes neither figure and takes the slow leaves apart.
+
+The ECO stage's new hold step was tried on top-route-3's routed database:
+it took the ROB bank 7 write enable from -2.5 to +11.5 ps by swapping its
+launching flop from LVT to RVT, and a scan path from +4.2 to +14.8 ps, with
+no rerouting. A delay cell inserted there instead made the router start
+the whole top over (track assignment of all nets), so that form was
+dropped.

@@ -16,4 +16,5 @@ top-route-1,jpb,GDS (own extraction),-152.3,-785,-5.2,0,1131,44078,45c1b57-dirty
 lane-route-3,jpb_lane,GDS (own extraction),+9.7,0,+1.4,0,0,5436,58e5291
 top-route-2,jpb,GDS (own extraction),-30.4,-76,+1.6,0,0,44471,58e5291
 lane-route-4,jpb_lane,GDS (own extraction),+15.8,0,+8.9,0,0,5433,f0ac2b5
+lane-route-5,jpb_lane,GDS (own extraction),+10.0,0,+6.8,0,0,5431,4d4190f
 top-route-3,jpb,GDS (own extraction),-8.9,-8.9,-2.6,0,0,44537,f0ac2b5
