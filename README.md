@@ -22,11 +22,9 @@ cause, and the run records in `runs/` give the details.
 
 Open items of the work so far:
 
-- The lane (lane-route-4) passes 26 of the command's checks, among them
-  slack at every corner (+13.3 ps setup, +8.9 ps hold), electrical,
-  parasitics, power, ir (0.28%), routing, drc and lvs. Its one open check
-  is clock pin slew at TT: 69.9 ps against 60 ps on the 10 registers of one
-  leaf, whose buffer the tree builder placed 60 um from them.
+- The lane (lane-route-5) is signed off: SIGNOFF PASS with 27 checks
+  passed (setup +10.8 ps, hold +6.8 ps, clock pin slew 48.1 ps at worst,
+  ir 0.27%, routing, drc and lvs clean).
 - The top (top-route-3) passes routing, drc, lvs, grid and electrical (the
   new detour chains cleared the ten slew misses of top-route-2), and the
   steal-count setup miss is gone. It misses setup by 4.0 ps on one input
@@ -71,13 +69,13 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass, on RTL and on the lane's gate netlist | `signoff` bench, gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+13.3 ps setup, +8.9 ps hold) | lane sign-off, lane-route-4 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 |
 | top setup and hold | >= 0 | setup -4.0 ps (one input port, func, SS), hold -2.5 ps (one ROB write enable, FF) | top sign-off, top-route-3 |
 | top routing, DRC, LVS | clean | clean (router converged to 0 violations) | top-route-3 |
 | top flat timing | >= 0 | stops as incomplete (74 detour nets partly annotated); on top-route-2: setup -30.4 ps, hold -9.2 ps | `make flat-timing`, top-route-3 |
-| lane clock pin slew at TT | <= 60 ps | 69.9 ps on 10 of 2,384 pins | lane-route-4 |
-| lane routing, DRC, LVS | clean | clean | lane-route-4 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-4 |
+| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, lane-route-5 |
+| lane routing, DRC, LVS | clean | clean | lane sign-off, lane-route-5 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-5 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
