@@ -18,3 +18,4 @@ top-route-2,jpb,GDS (own extraction),-30.4,-76,+1.6,0,0,44471,58e5291
 lane-route-4,jpb_lane,GDS (own extraction),+15.8,0,+8.9,0,0,5433,f0ac2b5
 lane-route-5,jpb_lane,GDS (own extraction),+10.0,0,+6.8,0,0,5431,4d4190f
 top-route-3,jpb,GDS (own extraction),-8.9,-8.9,-2.6,0,0,44537,f0ac2b5
+top-route-5,jpb,GDS (own extraction),+14.1,0,+5.5,0,0,44583,d69c58f

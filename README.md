@@ -25,17 +25,17 @@ Open items of the work so far:
 - The lane (lane-route-5) is signed off: SIGNOFF PASS with 27 checks
   passed (setup +10.8 ps, hold +6.8 ps, clock pin slew 48.1 ps at worst,
   ir 0.27%, routing, drc and lvs clean).
-- The top (top-route-3) passes routing, drc, lvs, grid and electrical (the
-  new detour chains cleared the ten slew misses of top-route-2), and the
-  steal-count setup miss is gone. It misses setup by 4.0 ps on one input
-  port path and hold by 2.5 ps on one ROB write enable, has 30 clock pins
-  up to 272 ps of slew on leaves that cross a lane, and its gate-level
-  checks (gatesim, equiv, rtl, structure, crossings, power, ir,
-  parasitics), flat timing, scan shift and four-state runs stop on one
-  fault of the flow: the detour step gave a buffer and its net one name.
-  That step and the clock repair (which put two SLVT buffers on clock
-  nets) are corrected in the flow but not yet run; top-route-2, on the RTL
-  before the freeze changes, had passed those checks.
+- The top (top-route-5, flow of commit d69c58f with the lane-route-5 views)
+  ends in SIGNOFF FAIL with 17 checks passed; gatesim, equiv, rtl,
+  structure, crossings, power, ir and parasitics now run and pass (their
+  pending rows are removed). Open: output setup -3.3 ps on 2 scan outputs,
+  clock pin slew up to 346 ps on the reset synchroniser leaf (6 pins, also
+  the electrical miss), core_clk port skew 87.7 ps on 2 registers. Flat
+  timing misses hold by 5.4 ps in shift at FF with 937 drivers
+  unannotated; the own scan trace stops on a scan-enable buffer chain
+  deeper than its search depth; four-state of the top was not run. The
+  record of this pass is not yet written in runs/jpb_route.rst; figures
+  here are from the sign-off report of that run.
 - Mutant survivors that change only a latency or a fairness that the
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
