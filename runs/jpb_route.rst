@@ -365,3 +365,55 @@ launching flop from LVT to RVT, and a scan path from +4.2 to +14.8 ps, with
 no rerouting. A delay cell inserted there instead made the router start
 the whole top over (track assignment of all nets), so that form was
 dropped.
+
+10. top-route-5
+===============
+
+The fifth pass runs the flow of commit d69c58f on the views of
+lane-route-5: hold repair held to setup at the tree and at global route,
+the far-sink step, and the ECO stage's hold swaps (six of them). Its build
+folder is no longer on the machine, so the figures below are the ones
+written down from the stage reports and the sign-off summary when the run
+ended; no excerpt of those reports is kept.
+
+.. table:: Stage figures of top-route-5 (flow's own timing)
+
+   ================================  ==========  =========  ============
+   stage                             setup (ps)  hold (ps)  hold buffers
+   ================================  ==========  =========  ============
+   tree, before repair               -98.5       -153.0
+   tree, repaired                    -3.2        -18.6      2,348
+   global route, before repair       -174.7      -33.3
+   global route, repaired            -5.7        +12.5      97
+   detailed route, before the ECO    -12.2       +1.4
+   final                             +14.1       +5.5
+   ================================  ==========  =========  ============
+
+The router ended with 0 violations; the cell area was 44,583 um2 and the
+cell record passed. The sign-off command (``--record -j 8``) ended in
+SIGNOFF FAIL with 17 checks passed. Gate-level simulation, equivalence,
+rtl, structure, crossings, power, ir and parasitics passed for the first
+time at the top. The misses:
+
+- slack: output setup -3.3 ps in func at SS on 2 of 108 outputs, from
+  ``u_rob_write.g_stage[4].build[11]/QN`` to ``scan_out[30]``;
+- electrical: slew 351.9 ps at SS against 320 ps on
+  ``u_core_reset_sync.stage1/CLK`` and ``stage2/CLK``;
+- clocks: clock pin slew at TT up to 346.5 ps on 6 of 3,180 pins (the
+  same reset synchroniser leaf), and core_clk port skew 87.7 ps at SS on 2
+  of 137 port registers, ``u_steal_crossbar.g_work[1].work[37]`` the worst.
+
+The flat timing script missed hold by 5.4 ps in shift at FF, with 937
+drivers unannotated (872 without a net, 65 without a load), and read
+11.0 ps of hold inside the lanes. The project's scan trace stopped on a
+scan-enable buffer chain deeper than its search bound, so scan shift of
+the top failed; four-state of the top was not run.
+
+The output miss sits on a scan chain end: the stitcher cut each domain's
+serpentine into chains, so a chain began and ended wherever its part of
+the serpentine did, here in the ROB's east band, across the die from the
+scan ports in the south-west corner. Which port the worst port-skew
+register served was not read out in that run. The next pass gives each
+top chain the flops nearest its two ports as its ends
+(``SCAN_ENDS_AT_PORTS``), and the trace follows repeater chains of any
+length, with a loop check in place of the bound.

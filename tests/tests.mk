@@ -100,7 +100,22 @@ check-scan-fault:
 	  || { echo "$@: FAIL the flop on another clock was not found by trace and simulation"; exit 1; }
 	@grep -q 'the limit is 300' $(SCAN_FAULT)/limit/report.txt \
 	  || { echo "$@: FAIL the chain length limit was not applied"; exit 1; }
-	@echo "$@: PASS scan shift failed on an open SI, a bypassed flop, a gate held off, a second clock and a lower length limit"
+	@# A scan enable through 40 buffers, deeper than the trace's old bound:
+	@# from scan_en it must pass, from another port it must fail.
+	@$(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_LANE_NETLIST) --top jpb_lane --liberty $(SCAN_LIBERTY) \
+	  --chain 2 --fault deep --source scan_en --out $(SCAN_FAULT)/lane_deep.v > $(SCAN_FAULT)/break_deep.log 2>&1 \
+	  && $(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_LANE_NETLIST) --top jpb_lane --liberty $(SCAN_LIBERTY) \
+	  --chain 2 --fault deep --source res_ready --out $(SCAN_FAULT)/lane_deep_wrong.v > $(SCAN_FAULT)/break_deep_wrong.log 2>&1 \
+	  || { echo "$@: FAIL the deep enable netlists were not written (see $(SCAN_FAULT)/break_deep*.log)"; exit 1; }
+	@$(SCAN_SHIFT) --name deep --top jpb_lane --bench tests/scan/scan_lane_tb.sv --netlist $(SCAN_FAULT)/lane_deep.v \
+	  --macros $(LANE_MACRO_MODELS) --domains "$(LANE_DOMAINS)" --out $(SCAN_FAULT)/deep > $(SCAN_FAULT)/deep.log 2>&1 \
+	  || { echo "$@: FAIL scan shift failed a scan enable behind 40 buffers (see $(SCAN_FAULT)/deep/report.txt)"; exit 1; }
+	@if $(SCAN_SHIFT) --name deep_wrong --top jpb_lane --bench tests/scan/scan_lane_tb.sv --netlist $(SCAN_FAULT)/lane_deep_wrong.v \
+	  --macros $(LANE_MACRO_MODELS) --domains "$(LANE_DOMAINS)" --out $(SCAN_FAULT)/deep_wrong > $(SCAN_FAULT)/deep_wrong.log 2>&1; \
+	  then echo "$@: FAIL scan shift passed an SE fed from res_ready through 40 buffers"; exit 1; fi
+	@grep -q 'is not driven by scan_en' $(SCAN_FAULT)/deep_wrong/report.txt \
+	  || { echo "$@: FAIL the SE fed from another port through 40 buffers was not reported"; exit 1; }
+	@echo "$@: PASS scan shift failed on an open SI, a bypassed flop, a gate held off, a second clock, a lower length limit and an SE fed from another port through 40 buffers, and passed an SE behind 40 buffers from scan_en"
 
 check-four-state-fault:
 	@mkdir -p $(SCAN_FAULT)

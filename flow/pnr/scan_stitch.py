@@ -88,14 +88,37 @@ for inst in block.getInsts():
             sys.exit(f"scan stitch: no clock port behind {inst.getName()}")
         flops.setdefault(domain, []).append(inst)
 
+def port_centre(name):
+    box = block.findBTerm(name).getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def nearest(members, point):
+    """The flop nearest a point (Manhattan), taken out of members."""
+    best = min(members, key=lambda inst: abs(inst.getLocation()[0] - point[0]) + abs(inst.getLocation()[1] - point[1]))
+    members.remove(best)
+    return best
+
+
 # ---------------------------------------------------------------- chains
 # Flops are ordered in a serpentine over horizontal bands, and each domain's
-# run is cut into its chains in that order.
+# run is cut into its chains in that order. With SCAN_ENDS_AT_PORTS = 1 each
+# chain first takes the free flop nearest its scan input and the one
+# nearest its scan output as its ends, so that the port paths stay short and
+# their registers share the clock arrival of one corner of the die; the
+# long wires then lie between flops, inside the chain.
+ends_at_ports = config.get("SCAN_ENDS_AT_PORTS", "0") == "1"
 for entry in config["SCAN_CHAINS"].split():
     domain, span = entry.split(":")
     first, last = (int(span.split("-")[0]), int(span.split("-")[-1]))
     chains = list(range(first, last + 1))
     members = flops.pop(domain, [])
+    ends = {}
+    if ends_at_ports:
+        for chain in chains:
+            head = nearest(members, port_centre(f"scan_in[{chain}]"))
+            tail = nearest(members, port_centre(f"scan_out[{chain}]"))
+            ends[chain] = (head, tail)
 
     def position(inst):
         x, y = inst.getLocation()
@@ -106,6 +129,8 @@ for entry in config["SCAN_CHAINS"].split():
     size = -(-len(members) // len(chains))
     for index, chain in enumerate(chains):
         part = members[index * size:(index + 1) * size]
+        if chain in ends:
+            part = [ends[chain][0]] + part + [ends[chain][1]]
         previous = port_net(f"scan_in[{chain}]")
         for flop in part:
             flop.findITerm("SI").connect(previous)

@@ -32,8 +32,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chain", type=int, default=2)
-    parser.add_argument("--fault", choices=["open", "bypass", "gate", "clock"], required=True)
+    parser.add_argument("--fault", choices=["open", "bypass", "gate", "clock", "deep"], required=True)
     parser.add_argument("--port", default="res_ready", help="input port that clocks the flop of a clock fault")
+    parser.add_argument("--source", default="scan_en", help="input port that feeds the buffer chain of a deep fault")
+    parser.add_argument("--buffers", type=int, default=40, help="length of the buffer chain of a deep fault")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -49,7 +51,10 @@ def main():
     # next flop's SI to this flop's SI net, so the chain still shifts, one
     # flop shorter, and this flop's output goes nowhere. A gate fault ties a
     # clock gate's test pin low, and a clock fault clocks one flop from
-    # another input port.
+    # another input port. A deep fault feeds one flop's SE from --source
+    # through a chain of --buffers buffers, longer than any that the flow
+    # builds: from the scan enable the chain must still trace and shift,
+    # from another port the trace must report the pin.
     if arguments.fault == "open":
         first, last = connection(text, flops[middle], "SI")
         text = text[:first] + text[last:]
@@ -70,6 +75,18 @@ def main():
         first, last = connection(text, gates[0], pin)
         text = text[:first] + "1'b0" + text[last:]
         print(f"break chain: {gates[0]}/{pin} tied low")
+    elif arguments.fault == "deep":
+        first, last = connection(text, flops[middle], "SE")
+        nets = [f"deep_se_{index}" for index in range(arguments.buffers)]
+        text = text[:first] + nets[-1] + text[last:]
+        cells = "".join(f" BUFx2_ASAP7_75t_R deep_se_buf_{index} (.A({source}), .Y({net}));\n"
+                        for index, (source, net) in enumerate(zip([arguments.source] + nets[:-1], nets)))
+        wires = "".join(f" wire {net};\n" for net in nets)
+        start = text.index(f"module {arguments.top}")
+        header = text.index(";", start) + 1
+        end = text.index("endmodule", start)
+        text = text[:header] + "\n" + wires + text[header:end] + cells + text[end:]
+        print(f"break chain: SE of {flops[middle]} fed from {arguments.source} through {arguments.buffers} buffers")
     else:
         first, last = connection(text, flops[middle], "CLK")
         text = text[:first] + arguments.port + text[last:]

@@ -11,6 +11,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF")
 DEPTH = 32
+# gates (repeaters not counted) that a synchroniser test looks through
 CONE_DEPTH = 4
 
 
@@ -110,9 +111,14 @@ class Design:
         return self.pin_net.get((instance, inputs[0])) if len(inputs) == 1 else None
 
     def back(self, net):
-        """Driver behind a net through repeaters: (kind, name, inversions)."""
+        """Driver behind a net through repeaters, however many: (kind, name,
+        inversions). A repeater loop ends the walk as ("loop", net, ...)."""
         inversions = 0
-        for _ in range(DEPTH):
+        seen = set()
+        while True:
+            if net in seen:
+                return ("loop", net, inversions)
+            seen.add(net)
             driver = self.driver.get(net)
             if driver is None:
                 return ("open", net, inversions)
@@ -124,7 +130,6 @@ class Design:
                 return ("cell", (instance, pin), inversions)
             inversions += 1 if INVERTER.match(master) else 0
             net = self.input_net(instance)
-        return ("deep", net, inversions)
 
     # ---------------------------------------------------------------- scan path
     def sinks(self, net):
@@ -134,7 +139,7 @@ class Design:
         seen = set()
         while queue:
             current, inversions, depth = queue.pop()
-            if current is None or current in seen or depth > DEPTH:
+            if current is None or current in seen:
                 continue
             seen.add(current)
             for port in self.output_ports.get(current, []):
@@ -260,6 +265,9 @@ class Design:
         master = self.master(instance)
         return bool(SCAN_FLOP.match(master) or PLAIN_FLOP.match(master))
 
+    def repeater(self, instance):
+        return bool(REPEATER.match(self.master(instance)))
+
     def combinational(self, instance):
         cell = self.cells.get(self.master(instance))
         return cell is not None and cell.state is None and cell.gate is None
@@ -279,10 +287,11 @@ class Design:
                 found.add(("port", pin))
             elif self.is_flop(instance):
                 found.add(("flop", instance))
-            elif self.combinational(instance) and depth < CONE_DEPTH:
+            elif self.combinational(instance) and (depth < CONE_DEPTH or self.repeater(instance)):
+                step = 0 if self.repeater(instance) else 1
                 for input_pin, direction in self.cells[self.master(instance)].pins.items():
                     if direction == "input":
-                        queue.append((self.pin_net.get((instance, input_pin)), depth + 1))
+                        queue.append((self.pin_net.get((instance, input_pin)), depth + step))
         return found
 
     def sinks_of(self, flop):
@@ -306,8 +315,8 @@ class Design:
                         found.add(("flop", instance))
                 elif self.master(instance) in self.children and re.fullmatch(rf"{self.scan_in}\[\d+\]", pin):
                     continue
-                elif self.combinational(instance) and depth < CONE_DEPTH:
-                    queue.append((self.output_net(instance), depth + 1))
+                elif self.combinational(instance) and (depth < CONE_DEPTH or self.repeater(instance)):
+                    queue.append((self.output_net(instance), depth + (0 if self.repeater(instance) else 1)))
                 else:
                     found.add(("pin", f"{instance}/{pin}"))
         return found
