@@ -87,6 +87,11 @@ export CTS_PARENT_SINKS   = 12
 # after the tree (cts.tcl, far sinks).
 export CTS_LEAF_REACH     = 40
 export CTS_REACH_SINKS    = 12
+# a leaf still spread over more than the reach is split, not moved (cts.tcl)
+export CTS_SPREAD_SPLIT   = 1
+# the ECO's hold target (eco.tcl): flat timing read hold 10.9 ps below the
+# top's own figure in top-route-5
+export ECO_HOLD_TARGET    = 15
 
 # ------------------------------------------------------------ routing
 export MIN_CLOCK_LAYER    = M4

@@ -258,21 +258,105 @@ if {$reach_set} {
       incr moved_sinks
     }
   }
+  # With CTS_SPREAD_SPLIT = 1, a leaf whose registers still span more than
+  # CTS_LEAF_REACH um (width plus height) is not moved to their centre,
+  # which can fall inside a lane: in the top's first tree of this flow,
+  # wire5707 drove four registers of the west band and the reset
+  # synchroniser in the south channel, 197 um apart, and its buffer, moved
+  # to their centre, was legalised out of the lane into the spine. Its
+  # registers are cut into groups of at most that span; each group but the
+  # first gets a copy of the leaf buffer at its centre, driven from the
+  # input net, among those of this root's leaves at the same depth, whose
+  # driver stands nearest the group, so that it stays on the same level.
+  set spread_split [expr {[info exists ::env(CTS_SPREAD_SPLIT)] && $::env(CTS_SPREAD_SPLIT) eq "1"}]
+  set inputs_by_root [dict create]
+  foreach name [lsort [dict keys $leaf_info]] {
+    lassign [dict get $leaf_info $name] net driver dx dy root
+    set input [[$driver findITerm A] getNet]
+    set input_driver ""
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal]} {
+        set input_driver [$term getInst]
+      }
+    }
+    if {$input_driver ne ""} {
+      dict lappend inputs_by_root $root [list [$input getName] $input $input_driver]
+    }
+  }
+  set spread_leaves 0
+  set spread_buffers 0
   set moved_leaves 0
   foreach name [lsort [dict keys $leaf_info]] {
-    lassign [dict get $leaf_info $name] net driver dx dy
+    lassign [dict get $leaf_info $name] net driver dx dy root
     set sx 0
     set sy 0
     set count 0
+    set sinks {}
     foreach term [$net getITerms] {
       if {![$term isOutputSignal] && [is_register_clock $term]} {
         lassign [[$term getInst] getLocation] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
         incr count
+        lappend sinks [list [[$term getInst] getName] $x $y $term]
       }
     }
     if {$count == 0} {
+      continue
+    }
+    lassign [sink_span $sinks] w h
+    if {$spread_split && $w + $h > $reach} {
+      set parts [split_sinks $sinks [llength $sinks] $reach]
+      set part_index 0
+      foreach part $parts {
+        set px 0
+        set py 0
+        foreach sink $part {
+          set px [expr {$px + [lindex $sink 1]}]
+          set py [expr {$py + [lindex $sink 2]}]
+        }
+        set px [expr {$px / [llength $part]}]
+        set py [expr {$py / [llength $part]}]
+        if {$part_index == 0} {
+          $driver setLocation $px $py
+          foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isOutputSignal] && [string match "clkload*" [$inst getName]]} {
+              $inst setLocation $px $py
+            }
+          }
+        } else {
+          set best_input [[$driver findITerm A] getNet]
+          set best_distance ""
+          foreach candidate [lsort -unique -index 0 [dict get $inputs_by_root $root]] {
+            lassign $candidate input_name input input_driver
+            lassign [$input_driver getLocation] ix iy
+            set d [expr {abs($ix - $px) + abs($iy - $py)}]
+            if {$best_distance eq "" || $d < $best_distance} {
+              set best_distance $d
+              set best_input $input
+            }
+          }
+          set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far$part_index"]
+          set part_net [odb::dbNet_create $block "[$net getName]_far$part_index"]
+          $part_net setSigType CLOCK
+          [$copy findITerm A] connect $best_input
+          [$copy findITerm Y] connect $part_net
+          foreach sink $part {
+            set term [lindex $sink 3]
+            $term disconnect
+            $term connect $part_net
+          }
+          $copy setLocation $px $py
+          $copy setPlacementStatus PLACED
+          puts "cts: [llength $part] registers of [$driver getName] (spread\
+            [format %.1f [expr {double($w + $h) / $micron}]] um) on [$copy getName],\
+            driven from [$best_input getName]"
+          incr spread_buffers
+        }
+        incr part_index
+      }
+      incr spread_leaves
       continue
     }
     set cx [expr {$sx / $count}]
@@ -294,6 +378,10 @@ if {$reach_set} {
   }
   puts "cts: $moved_sinks registers moved to a nearer leaf, $moved_leaves leaf buffers\
     moved to their registers (reach $::env(CTS_LEAF_REACH) um)"
+  if {$spread_split} {
+    puts "cts: $spread_leaves leaves spread over more than $::env(CTS_LEAF_REACH) um\
+      split with $spread_buffers added leaf buffers"
+  }
 }
 
 # ---------------------------------------------------------------- SRAM clocks on

@@ -213,7 +213,12 @@ report_to eco_slew.rpt {
 # register, until the endpoint reaches the target. A swap stays only if the
 # endpoint gains and no pin that the cell drives or clocks loses setup
 # slack below the smaller of its slack before and setup_floor.
-set hold_target 5.0
+# ECO_HOLD_TARGET raises the target at a level whose hold is read lower
+# elsewhere: top-route-5 ended at +5.5 ps of hold here and in its sign-off,
+# while the flat timing of the top with its lanes read -5.4 ps in shift at
+# FF, so the top asks 15 ps.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] && $::env(ECO_HOLD_TARGET) ne "" \
+  ? double($::env(ECO_HOLD_TARGET)) : 5.0}]
 
 proc slower_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} {
