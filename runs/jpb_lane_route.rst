@@ -313,3 +313,15 @@ lane's stages were stamped, with the lane's behaviour left as it was run
 (the hold-repair option defaults to the lane's setting, and the ECO hold
 step found nothing), so the next ``make`` reruns the lane's stages and is
 expected to give the same database.
+
+On a new build machine with an empty build folder, ``make`` rebuilt the
+lane from synthesis to its views with the flow of commit 44edcd3 at 8
+threads, in 42 minutes. The routed database gave the same figures (+10.0
+ps of setup and +6.8 ps of hold in the flow's final report, 0 router
+violations), and ``signoff run signoff/jpb_lane.toml --record -j 4`` again
+ended in SIGNOFF PASS with 27 checks passed and the same figures (setup
++10.79 ps, hold +6.84 ps, power 27.351 mW); the scan shift simulation
+passed as before. The top's later flow changes (scan chain ends, the
+spread-leaf split and the ECO hold target) are settings of the top alone;
+their scripts were edited after this rebuild, so the lane's stamps name the
+older files.
