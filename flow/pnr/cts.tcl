@@ -259,15 +259,25 @@ if {$reach_set} {
     }
   }
   # With CTS_SPREAD_SPLIT = 1, a leaf whose registers still span more than
-  # CTS_LEAF_REACH um (width plus height) is not moved to their centre,
-  # which can fall inside a lane: in the top's first tree of this flow,
-  # wire5707 drove four registers of the west band and the reset
-  # synchroniser in the south channel, 197 um apart, and its buffer, moved
-  # to their centre, was legalised out of the lane into the spine. Its
+  # CTS_LEAF_REACH um (width plus height), and whose centre falls inside a
+  # hardened block or macro, is not moved there: in the top's first tree
+  # of this flow, wire5707 drove four registers of the west band and the
+  # reset synchroniser in the south channel, 197 um apart, and its buffer,
+  # moved to their centre inside a lane, was legalised into the spine. Its
   # registers are cut into groups of at most that span; each group but the
   # first gets a copy of the leaf buffer at its centre, driven from the
   # input net, among those of this root's leaves at the same depth, whose
   # driver stands nearest the group, so that it stays on the same level.
+  # Splitting every leaf over that span (centre in a block or not) hung six
+  # copies and two ROB macros' clock buffers on one channel net, and the
+  # macros' clock came 90 ps later (hold -112.8 ps at the tree), so leaves
+  # whose centre lies in the open are moved as before.
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
   set spread_split [expr {[info exists ::env(CTS_SPREAD_SPLIT)] && $::env(CTS_SPREAD_SPLIT) eq "1"}]
   set inputs_by_root [dict create]
   foreach name [lsort [dict keys $leaf_info]] {
@@ -305,7 +315,15 @@ if {$reach_set} {
       continue
     }
     lassign [sink_span $sinks] w h
-    if {$spread_split && $w + $h > $reach} {
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    set in_block 0
+    foreach box $blocks {
+      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+        set in_block 1
+      }
+    }
+    if {$spread_split && $w + $h > $reach && $in_block} {
       set parts [split_sinks $sinks [llength $sinks] $reach]
       set part_index 0
       foreach part $parts {
@@ -380,7 +398,7 @@ if {$reach_set} {
     moved to their registers (reach $::env(CTS_LEAF_REACH) um)"
   if {$spread_split} {
     puts "cts: $spread_leaves leaves spread over more than $::env(CTS_LEAF_REACH) um\
-      split with $spread_buffers added leaf buffers"
+      around a block split with $spread_buffers added leaf buffers"
   }
 }
 
