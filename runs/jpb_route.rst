@@ -417,3 +417,117 @@ register served was not read out in that run. The next pass gives each
 top chain the flops nearest its two ports as its ends
 (``SCAN_ENDS_AT_PORTS``), and the trace follows repeater chains of any
 length, with a loop check in place of the bound.
+
+11. top-route-6
+===============
+
+The sixth pass is the first from an empty build folder on a new machine:
+``make`` rebuilt the lane (lane-route-5 again, same figures) and took the
+top from synthesis to its views with the flow of commit 5e723ce at 8
+threads. It brings three changes, each for a miss of top-route-5:
+
+- scan chain ends (``SCAN_ENDS_AT_PORTS``): each top chain starts and
+  ends on the free flops nearest its scan ports. The heads now stand 40 to
+  76 um from the ports in the west band (``u_ingress``), where they had
+  stood wherever the serpentine cut fell;
+- spread leaves (``CTS_SPREAD_SPLIT``): the first tree of this pass hung
+  the reset synchroniser (south channel, x = 134 um) and four west-band
+  registers (x = 15 um) on one leaf, ``wire5707``, and the far-sink step
+  moved its buffer to their centre, inside the south-west lane, from where
+  the legaliser put it in the spine; the net spanned 197 um and
+  ``u_core_reset_sync.stage2`` sat at 635 ps of latency. Such a leaf is now
+  cut into groups within the reach, each on its own copy of the leaf
+  buffer, driven from the nearest input net of the same depth. A first
+  form that split every leaf over the reach, centre in a block or not,
+  hung six copies and two ROB macros' clock buffers on one channel net
+  (``clknet_4_10_0_core_clk_regs``, 12 loads over 199 um), and the macros'
+  clock came 90 ps later: hold -112.8 ps at the tree (trial, stopped at
+  global route). Only leaves whose centre falls inside a block are split
+  now; in this pass that is ``wire5707`` alone, with 2 added buffers;
+- the ECO's hold target at the top rises to 15 ps (``ECO_HOLD_TARGET``),
+  for the 10.9 ps by which flat timing read hold below the top's own
+  figure in top-route-5.
+
+.. table:: Stage figures of top-route-6 (flow's own timing)
+
+   ================================  ==========  =========  ============
+   stage                             setup (ps)  hold (ps)  hold buffers
+   ================================  ==========  =========  ============
+   tree, before repair               -98.7       -149.0
+   tree, repaired                    -47.1       -18.6      2,143
+   global route, before repair       -236.4      -38.5
+   global route, repaired            -10.7       +2.0       79
+   detailed route, before the ECO    -4.4        -21.5
+   final                             +21.5       -14.1
+   ================================  ==========  =========  ============
+
+The tree stage's worst path after repair ran from
+``u_cfg_reset_core_sync.stage2`` in the south-east corner, whose leaf
+(``wire5708``) hangs on the channel net 115 um away at 610 ps of latency,
+along the reset into ``u_reg_core`` at 470 ps (-47.1 ps); global route's
+was an input, ``scan_in[8]``, across the die into ``u_lane1`` (-10.7 ps).
+The router ended with 0 violations; the cell area was 44,571 um2, with
+4.9% SLVT cells and none sequential or in the clock tree (cell record,
+passed). The ECO made 130 hold swaps and 2 slew swaps and left 16
+endpoints under its 15 ps target.
+
+Sign-off (``signoff run signoff/jpb.toml --record -j 8``) ended in SIGNOFF
+FAIL with 25 checks passed. Electrical, clocks and levels failed only
+because their pending rows of top-route-5 had nothing left to cover: the
+reset synchroniser's clock pins and the port skew now pass, as does every
+output budget (the scan output miss is gone with the chain ends). The one
+open check is slack:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.014111 ns (at least 0), u_cfg_reset_core_sync.stage2/QN
+        to u_reg_core.config_loaded/SI; 2 of 8209 endpoints miss, by 0.01804 ns in all
+   fail hold/func/TT: -0.00556 ns (at least 0), u_cfg_reset_core_sync.stage2/QN
+        to u_reg_core.config_loaded/SI; 1 of 8209 endpoints miss
+   (shift alike; the second FF endpoint is scan_in[29] to u_ingress.in_flight[10]/SI, -3.9 ps)
+
+Setup is +21.5 ps at worst, power 166.3 mW at TT, static IR drop 1.33% on
+VDD and 1.46% on VSS against 2.0% (estimates: the SRAMs have typical-only
+views), drc, lvs and routing clean. The first miss is a scan connection:
+``stage2`` drives the next flop's scan input with no cell between, so the
+ECO's threshold swaps have nothing to slow, and the capture flop sits on
+``u_reg_core``'s gated branch 66 ps after the launch at FF. At global route
+the flow had read it above +2.0 ps; the routed clock wires moved it by
+more than 20 ps. Trials on the final database (sign-off's parasitics):
+the leaf buffer ``wire5708`` swapped to RVT gave -7.1 ps, with its parent
+``clkbuf_4_10_0_core_clk_regs`` as well -4.1 ps, and the capture flop in
+LVT -5.5 ps, none a pass. A delay cell inserted in front of the two scan
+inputs on the routed database (an HB2xp67 and an HB1xp67, +20.2 and +9.2
+ps of hold as timed before routing), followed by the incremental global
+route and the detailed route, took up every net: the router's track
+assignment ran over all of the top's wires, and its first pass stood at
+294,360 violations at 40%. It was stopped, and the step was left out of
+the flow. The misses stay open in the pending list.
+
+The project's own scripts on top-route-6: scan shift of the top passed
+(32 chains of 89 to 441 flops, 12,710 scan flops, all shifted intact), the
+four-state run passed (2,400 core and 300 cfg cycles after reset, no
+unknown control sample), and flat timing with lane-route-5 failed in all
+four runs:
+
+.. table:: Flat timing of top-route-6 with lane-route-5
+
+   ==========  ==========  =========  ===========================
+   run         setup (ps)  hold (ps)  lane internal hold (ps)
+   ==========  ==========  =========  ===========================
+   func, SS    -3.7        -13.4      25.5 to 27.6
+   func, FF    +243.5      -31.9      5.5 to 7.3
+   shift, SS   +756.1      -11.0      40.4
+   shift, FF   +997.8      -28.5      11.0
+   ==========  ==========  =========  ===========================
+
+Every run left 937 drivers unannotated, all without a net (872) or a load
+(65). The flat hold misses are input ports into the chain heads
+(``scan_in[29]`` to ``u_ingress.in_flight[10]`` the worst) and
+``s_probe_tvalid`` into ``u_ingress.port_valid``, whose budgets count
+from the mean clock arrival at the registers: in the flat design those
+include the lanes' own, and the mean came out 27.9 ps earlier than
+sign-off's at FF (255.6 against 283.5 ps); and the register pair of the
+sign-off miss (-14.1 ps). The setup miss is
+``u_reg_core.ctl_enable[1]`` into ``u_lane1/ctl_enable_q``, 25 ps worse
+flat than with the lane's view.

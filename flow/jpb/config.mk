@@ -24,8 +24,8 @@ export SCAN_INVERTER      = INVx2_ASAP7_75t_R
 export SCAN_CHAINS        = core_clk:24-30 cfg_clk:31
 export SCAN_CHAIN_MAX     = 600
 # each chain starts and ends on the flops nearest its ports (scan_stitch.py):
-# top-route-5 missed output setup on scan_out[30] by 3.3 ps and port skew by
-# 87.7 ps on chain ends far from the scan ports
+# top-route-5 missed output setup on scan_out[30] by 3.3 ps from a chain end
+# in the east band, across the die from the scan ports
 export SCAN_ENDS_AT_PORTS = 1
 
 # ------------------------------------------------------------ floorplan
