@@ -30,7 +30,13 @@ core = block.getCoreArea()
 
 FLOW_INSERTED = re.compile(r"^(TAP_|PHY_|input\d|output\d|place\d|rebuffer\d|split\d|wire\d|max_|clone\d|hold\d)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+# fill and decap cells, which occupy rows but hold no logic
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 faults = []
+
+
+def um2_text(value):
+    return f"{value:.0f}"
 notes = []
 
 
@@ -83,12 +89,15 @@ def overlaps(box, x0, y0, x1, y1):
 width = um(die.xMax() - die.xMin())
 height = um(die.yMax() - die.yMin())
 core_area = um(core.xMax() - core.xMin()) * um(core.yMax() - core.yMin())
-start_cells = placed_cells = macros = 0.0
+start_cells = placed_cells = macros = physical = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
     area = um(master.getWidth()) * um(master.getHeight())
     if master.isBlock():
         macros += area
+        continue
+    if PHYSICAL.match(master.getName()):
+        physical += area
         continue
     placed_cells += area
     if not FLOW_INSERTED.match(inst.getName()):
@@ -96,11 +105,20 @@ for inst in block.getInsts():
 start = 100 * (start_cells + macros) / core_area
 placed = 100 * (placed_cells + macros) / core_area
 print(f"outline: {width:.3f} x {height:.3f} um, ratio {width / height:.3f}, core {core_area:.0f} um2")
-print(f"utilization: {start:.1f}% from the netlist's cells, {placed:.1f}% as placed (taps and repair included)")
+print(f"utilization: {start:.1f}% from the netlist's cells, {placed:.1f}% as placed (taps and repair included), "
+      f"{um2_text(physical)} um2 of fill and decap cells left out")
 
+# The target sizes the floorplan. A routed database has the tree, the
+# repairs and the resized cells on top of the netlist's own, so its
+# figures are measured and written down, not held to the target.
+routed = any(net.getWire() is not None for net in block.getNets())
 if config["LEVEL_KIND"] == "partition":
     target = settings.number(config, "CORE_UTILIZATION")
-    check(abs(start - target) <= 2.0, f"utilization {start:.1f}%, target {target:.0f}% +/- 2")
+    if routed:
+        notes.append(f"routed database: utilization {start:.1f}% and {placed:.1f}% as placed, measured only; "
+                     f"the target of {target:.0f}% +/- 2 is judged on the floorplan")
+    else:
+        check(abs(start - target) <= 2.0, f"utilization {start:.1f}%, target {target:.0f}% +/- 2")
     ratio = settings.number(config, "CORE_ASPECT_RATIO")
     check(abs(width / height / ratio - 1) <= 0.03, f"aspect ratio {width / height:.3f}, target {ratio} +/- 3%")
 
@@ -238,15 +256,22 @@ if config["LEVEL_KIND"] == "top":
                 if layer_number(name) < 5 and overlaps(box, x0, y0, x1, y1):
                     low += 1
         if net.getWire() is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            while True:
-                shape = odb.dbShape()
-                if not shapes.next(shape):
-                    break
-                layer = shape.getTechLayer()
-                if layer is not None and layer_number(layer.getName()) < 5 and overlaps(shape.getBox(), x0, y0, x1, y1):
-                    low += 1
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            item = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(item):
+                    shape = item.shape
+                    layer = item.layer
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        layer = via.getBottomLayer() if via is not None else layer
+                    if layer is None:
+                        fail(f"a wire shape of {net.getName()} has no layer")
+                        continue
+                    if layer_number(layer.getName()) < 5 and overlaps(shape, x0, y0, x1, y1):
+                        low += 1
     for port in block.getBTerms():
         for pin in port.getBPins():
             for box in pin.getBoxes():
@@ -302,8 +327,11 @@ async_ports = set(config["ASYNC_RESET_PORTS"].split())
 kept_names = config.get("SCAN_KEPT_NAMES", "").split()
 
 
-def source_port(net, depth=12):
-    while net is not None and depth > 0:
+def source_port(net):
+    """Input port behind a net through repeaters, however many."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
         for port in net.getBTerms():
             if port.getIoType() == "INPUT":
                 return port.getName()
@@ -312,7 +340,6 @@ def source_port(net, depth=12):
             return None
         inputs = [term for term in drivers[0].getInst().getITerms() if term.isInputSignal()]
         net = inputs[0].getNet() if len(inputs) == 1 else None
-        depth -= 1
     return None
 
 

@@ -42,7 +42,7 @@ PNR_COMMON  = $(PNR)/load.tcl $(PNR)/settings.py $(PNR)/stage.py $(PNR)/run.sh $
               value:openroad=$(shell openroad -version 2>/dev/null) \
               value:libs="$(SC_LEFS) $(SLOW_LIBS) $(FAST_LIBS)"
 
-.PHONY: place-lane place-top route-lane route-top abstract-lane ci-place check-floorplan check-floorplan-fault check-place-fault check-eco-fault FORCE
+.PHONY: place-lane place-top route-lane route-top abstract-lane ci-place check-floorplan check-floorplan-fault check-floorplan-final-fault check-place-fault check-eco-fault FORCE
 FORCE:
 
 # ---------------------------------------------------------------- stages
@@ -146,6 +146,21 @@ check-floorplan-fault: $(LANE_DIR)/5_global_place.odb
 	! $(CHECK_FLOORPLAN) jpb_lane $< $(FAULT_DIR)/layer.mk > $(FAULT_DIR)/layer.log
 	grep -q 'settings route signals to M7, the limit is M6' $(FAULT_DIR)/layer.log
 	@echo "check-floorplan-fault: the check failed on both broken inputs, as expected"
+
+# The same check on the routed databases must stop an M2 wire in the top's
+# keep-out and a scan enable fed from another port through 40 buffers, and
+# pass a scan enable behind 40 buffers from scan_en.
+check-floorplan-final-fault: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	mkdir -p $(FAULT_DIR)
+	openroad -python -exit $(PNR)/break_final.py keepout $(TOP_DIR)/final.odb $(FAULT_DIR)/keepout.odb > $(FAULT_DIR)/break_keepout.log
+	! $(CHECK_FLOORPLAN) jpb $(FAULT_DIR)/keepout.odb > $(FAULT_DIR)/keepout.log
+	grep -q 'below M5 in the keep-out' $(FAULT_DIR)/keepout.log
+	openroad -python -exit $(PNR)/break_final.py deep $(LANE_DIR)/final.odb $(FAULT_DIR)/deep.odb scan_en > $(FAULT_DIR)/break_deep.log
+	$(CHECK_FLOORPLAN) jpb_lane $(FAULT_DIR)/deep.odb > $(FAULT_DIR)/deep.log
+	openroad -python -exit $(PNR)/break_final.py deep $(LANE_DIR)/final.odb $(FAULT_DIR)/deep_wrong.odb res_ready > $(FAULT_DIR)/break_deep_wrong.log
+	! $(CHECK_FLOORPLAN) jpb_lane $(FAULT_DIR)/deep_wrong.odb > $(FAULT_DIR)/deep_wrong.log
+	grep -q 'scan flops whose SE is not driven from scan_en' $(FAULT_DIR)/deep_wrong.log
+	@echo "check-floorplan-final-fault: the check failed on the wire in the keep-out and the foreign enable, and passed the deep one, as expected"
 
 # Each check of the placement stages must stop a broken lane: an open data
 # input, overlapping macros, an unconnected supply pin, a constraint on a

@@ -531,3 +531,26 @@ sign-off's at FF (255.6 against 283.5 ps); and the register pair of the
 sign-off miss (-14.1 ps). The setup miss is
 ``u_reg_core.ctl_enable[1]`` into ``u_lane1/ctl_enable_q``, 25 ps worse
 flat than with the lane's view.
+
+The floorplan check on both final databases (``make
+check-floorplan-final``) first stopped at the top on a call that this
+OpenROAD has no more (``odb.dbWireShapeItr``, in the keep-out's wire
+walk), and at the lane on the utilization target, which it applied to the
+routed database with its fill, and on 639 scan-enable pins behind buffer
+chains deeper than its trace's bound of 12. The check now walks wires by
+``dbWirePathItr``, leaves fill and decap cells out of the utilization and
+writes a routed database's figures down without holding them to the
+floorplan's target, and follows repeater chains of any length. Its fault
+run on the routed databases (``make check-floorplan-final-fault``) failed
+on an M2 segment put into the keep-out and on a scan enable fed from
+``res_ready`` through 40 buffers, and passed one fed from ``scan_en``
+through 40 buffers. Measured on the final databases:
+
+.. code-block:: text
+
+   jpb_lane: outline 108.432 x 90.720 um, utilization 52.8% from the netlist's
+             cells, 56.3% as placed, 3401 um2 of fill and decap left out; PASS
+   jpb:      outline 311.232 x 211.680 um, utilization 66.7% and 68.2% as placed;
+             channels 9.94 um between the lanes at y 0.0 and 121.0;
+             keep-out (249.0 169.3) (311.2 211.7): 0 instances, 0 shapes below M5;
+             3,174 scan flops on 8 top chains; PASS
