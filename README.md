@@ -15,10 +15,12 @@ copies of one lane partition (`jpb_lane`).
 The design is **not signed off** at the top; the lane is. From an empty
 build folder, `make` took both levels from their synthesis netlists through
 scan stitching, clock tree, routing, an ECO stage, fill, extraction and GDS
-(lane-route-5, top-route-6; at 8 threads the lane took 42 minutes from
-synthesis to its views, and the top 16 minutes to detailed placement and
-95 from its tree stage to the hand-off views), and the whole sign-off
-command has been run on each. The RTL is frozen (section below). Every miss
+(lane-route-5, top-route-6), in separate runs: the lane to its views (42
+minutes at 8 threads), then the top (16 minutes to detailed placement; its
+tree stage was started three times, after two changes of the tree step,
+and the last start took 95 minutes to the hand-off views). A single `make`
+from a clean checkout has not been run since. The whole sign-off command
+has been run on each level. The RTL is frozen (section below). Every miss
 stands in `signoff/pending` with its figure and cause, and the run records
 in `runs/` give the details.
 
@@ -120,7 +122,7 @@ also needs the Debian package rumur; it runs outside CI.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at both levels, and the own checks' fault runs |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC) under `build/handoff/`, with the cell record |
-| `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations and the floorplan check of the final databases; hours |
+| `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, and the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`); hours |
 | `make synth` | approved cell list and synthesis of both levels |
 | `make place-lane`, `make route-lane`, `make place-top`, `make route-top` | the layout stages of one level |
 | `make flat-timing`, `make ir-drop` | flat timing of the top with its lanes; own static IR drop estimate |
