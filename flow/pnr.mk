@@ -80,10 +80,13 @@ $(eval $(call stage,jpb,7_detail_place,6_resize,$(PNR)/detail_place.tcl,$(SDC_jp
 
 # ---------------------------------------------------------------- tree and routing
 ROUTE_SCRIPTS := $(PNR)/cts.tcl $(PNR)/clock_repair.tcl $(PNR)/shift_hold.tcl
+# the top's routing ends with delay cells for hold (route_hold.tcl)
+ROUTE_SCRIPT_jpb_lane := $(PNR)/detail_route.tcl
+ROUTE_SCRIPT_jpb      := $(PNR)/route_hold.tcl
 define routed
 $(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
 $(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
-$(eval $(call stage,$(1),10_detail_route,9_global_route,$(PNR)/detail_route.tcl))
+$(eval $(call stage,$(1),10_detail_route,9_global_route,$(ROUTE_SCRIPT_$(1))))
 $(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl $(PNR)/eco_apply.py,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),final,11_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
