@@ -554,3 +554,31 @@ through 40 buffers. Measured on the final databases:
              channels 9.94 um between the lanes at y 0.0 and 121.0;
              keep-out (249.0 169.3) (311.2 211.7): 0 instances, 0 shapes below M5;
              3,174 scan flops on 8 top chains; PASS
+
+12. One make from a clean checkout
+==================================
+
+``make signoff`` was run once on a fresh clone of commit fcf32d3, with an
+empty build folder and 8 threads. It built both levels from their RTL to
+GDS and the hand-off views, ran the sign-off command on each level and then
+the project's own scripts, in 3 h 05 min:
+
+.. table:: Times of the clean make run
+
+   ================================  =========
+   part                              minutes
+   ================================  =========
+   lane, synthesis to views          38
+   top, synthesis to views           94
+   sign-off and the own scripts      53
+   ================================  =========
+
+Every database of both levels came out byte for byte equal to those of
+lane-route-5 and top-route-6 (the GDS files differ only in their time
+stamps), and so did every figure that sign-off records. The lane ended in
+SIGNOFF PASS with 26 checks passed; the top ended open with 27 checks
+passed and only slack open, its one pending row (the two hold misses of
+top-route-6). Scan shift passed at both levels, four-state passed on the
+RTL and on the top's netlist, the floorplan check and its fault run
+passed, and flat timing failed with the figures of section 11, so the
+target ended with ``signoff: failed: flat-timing``.
