@@ -582,3 +582,94 @@ top-route-6). Scan shift passed at both levels, four-state passed on the
 RTL and on the top's netlist, the floorplan check and its fault run
 passed, and flat timing failed with the figures of section 11, so the
 target ended with ``signoff: failed: flat-timing``.
+
+13. top-route-7
+===============
+
+The seventh pass changes only the top's detailed-route stage: the same
+session that routes the top then extracts it, times both corners and puts
+a delay cell (HB1xp67 to HB4xp67, RVT) in front of every endpoint under
+15 ps of hold, or under 35 ps on a path from an input port, for flat
+timing's earlier mean arrival. Each cell is sized up until its endpoint
+reaches the target or the next size would take setup below 10 ps. Only
+the new cells are legalised, and the router, which still holds the
+design, routes the touched nets again. A first form of the step ran in a
+new session on the routed database, as an ECO would: on the lane, whose
+database is clean, the router's first pass stood at 188,630 violations at
+30%, because it routed every net again, and that form was dropped. In the
+same session the lane's trial with 21 cells started its second route at
+58 violations.
+
+The pass started from top-route-6's global-route database, which the
+clean make run of section 12 had just rebuilt byte for byte. The stage ran
+in a separate build folder, and its database was put in place of the
+clean run's before ``make handoff`` took the top on to its views.
+
+.. code-block:: text
+
+   route: 0 violations after detailed route
+   route: 134 endpoints under their hold target
+   route: hold route_hold10361 HB4xp67_ASAP7_75t_R at u_reg_core.config_loaded/SI
+          (hold -21.5 to 19.4, setup 1137.1 to 1041.8)
+   route: hold route_hold10365 HB4xp67_ASAP7_75t_R at u_ingress.in_flight[10]/SI
+          (hold -1.0 to 31.6, setup 708.7 to 605.9)
+   route: 134 hold cells inserted
+   route: 0 violations after the hold cells
+
+Of the 134 cells, 123 are HB1, 6 HB2, 3 HB3 and 2 HB4. Five endpoints were
+below zero, and 17 were above 15 ps and got a cell only for the input-port
+target (the register port's flops in ``u_reg_cfg``, chain heads in
+``u_ingress`` and ``u_ingress.port_valid``). The second route took four
+passes (1,550, 136, 91 and 0 violations) and 42 minutes at 8 threads,
+after 58 minutes for the first. The new cells moved 3.5 um at most.
+
+.. table:: Stage figures of top-route-7 against top-route-6 (flow's own timing)
+
+   ================================  ======================  ======================
+   stage                             top-route-6 (ps)        top-route-7 (ps)
+   ================================  ======================  ======================
+   detailed route, setup and hold    -4.4 and -21.5          -4.4 and -21.5
+   after the hold cells              not run                 -3.7 and +13.0
+   final                             +21.5 and -14.1         +21.6 and +13.0
+   cells and cell area               20,792, 44,571 um2      20,926, 44,579 um2
+   ================================  ======================  ======================
+
+The ECO then made 6 hold swaps and 2 slew swaps and left 2 endpoints under
+its 15 ps target (``g_result[1].u_stage.out_build[7]/D`` at 13.0 ps).
+
+The first sign-off of top-route-7 (``signoff run signoff/jpb.toml --record
+-j 8``) passed slack at every mode and corner and failed only because the
+slack row of top-route-6 in the pending list had nothing left to cover, and
+on levels: the rebuilt lane GDS (new time stamps, same layout) had been
+judged by no lane run. With the row removed and the lane's sign-off run
+again on that GDS (SIGNOFF PASS, 26 checks), the top's second run ended
+in SIGNOFF PASS with 28 checks passed, and it is the one recorded in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   setup/func/SS +21.6 ps, hold/func/FF +13.0 ps (TT +18.8, SS +28.3); shift alike
+
+The project's own scripts on top-route-7: scan shift of the top passed
+(32 chains, 12,710 scan flops, all shifted intact), four-state passed,
+the floorplan check and its fault run passed (utilization 66.7% from the
+netlist's cells, 68.2% as placed, channels 9.94 um, keep-out empty), and
+flat timing with lane-route-5 passed in shift and failed in func:
+
+.. table:: Flat timing of top-route-7 with lane-route-5
+
+   ==========  ==========  =========  ===========================
+   run         setup (ps)  hold (ps)  lane internal hold (ps)
+   ==========  ==========  =========  ===========================
+   func, SS    -3.7        +17.2      25.5 to 27.6
+   func, FF    +243.4      -0.5       5.5 to 7.3
+   shift, SS   +756.6      +40.4      40.4
+   shift, FF   +997.8      +8.9       11.0
+   ==========  ==========  =========  ===========================
+
+The hold misses are now three probe data inputs into
+``u_ingress.port_data`` (``s_probe_tdata[33]`` at -0.5 ps, ``[40]`` at
+-0.4 ps, ``[43]`` at 0.0 ps), which needed no cell at the top's own 35 ps
+target for input paths, so flat timing reads those paths more than 35 ps
+lower than the top does. The setup miss into ``u_lane1`` is that of
+top-route-6. Both stay in the pending list.

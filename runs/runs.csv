@@ -20,3 +20,4 @@ lane-route-5,jpb_lane,GDS (own extraction),+10.0,0,+6.8,0,0,5431,4d4190f
 top-route-3,jpb,GDS (own extraction),-8.9,-8.9,-2.6,0,0,44537,f0ac2b5
 top-route-5,jpb,GDS (own extraction),+14.1,0,+5.5,0,0,44583,d69c58f
 top-route-6,jpb,GDS (own extraction),+21.5,0,-14.1,0,0,44571,5e723ce
+top-route-7,jpb,GDS (own extraction),+21.6,0,+13.0,0,0,44579,e2bfbb2

@@ -10,48 +10,39 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-6)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-7)](runs/jpb_route.png)
 
-The design is **not signed off** at the top; the lane is. From an empty
-build folder, `make` took both levels from their synthesis netlists through
-scan stitching, clock tree, routing, an ECO stage, fill, extraction and GDS
-(lane-route-5, top-route-6), in separate runs: the lane to its views (42
-minutes at 8 threads), then the top (16 minutes to detailed placement; its
-tree stage was started three times, after two changes of the tree step,
-and the last start took 95 minutes to the hand-off views). A single `make`
-from a clean checkout has not been run since. The whole sign-off command
-has been run on each level. The RTL is frozen (section below). Every miss
-stands in `signoff/pending` with its figure and cause, and the run records
-in `runs/` give the details.
+The sign-off command passes both levels: the lane (lane-route-5) and the
+top (top-route-7) each end in SIGNOFF PASS. The design is **not signed
+off** yet, because flat timing, one of the project's own scripts, still
+fails, and because no single `make signoff` has yet given both verdicts.
+One `make signoff` from a clean
+checkout of commit fcf32d3 with an empty build folder took both levels
+from RTL to GDS and the hand-off views, ran the sign-off command on each
+and then the project's own scripts, in 3 h 05 min at 8 threads; its top
+was top-route-6, which missed hold. top-route-7 changes only the top's
+detailed-route stage, which now ends with delay cells for hold. It was
+built from that run's global-route database and taken on by `make
+handoff`, and both levels' sign-off was run again on it. The RTL is frozen
+(section below). The flat timing miss stands in `signoff/pending` with
+its figure and cause, and the run records in `runs/` give the details.
 
 Open items of the work so far:
 
-- The lane (lane-route-5) is signed off: SIGNOFF PASS with 27 checks
-  passed (setup +10.8 ps, hold +6.8 ps, clock pin slew 48.1 ps at worst,
-  ir 0.27%, routing, drc and lvs clean), on the first build and again on
-  the rebuild from an empty folder.
-- The top (top-route-6, flow of commit 5e723ce with the lane-route-5
-  views) ends in SIGNOFF FAIL with 25 checks passed; the clock pin slew,
-  port skew, electrical and output budget misses of top-route-5 are gone.
-  Open: hold -14.1 ps at FF (-5.6 ps at TT) where a scan flop,
-  `u_cfg_reset_core_sync.stage2`, drives the next flop's scan input
-  directly and the capture clock comes 66 ps later, and -3.9 ps at FF from
-  `scan_in[29]` into its chain head; setup +21.5 ps. The ECO's threshold
-  swaps cannot slow a path with no cell, and a delay cell inserted on the
-  routed database made the router start the whole top over, so that step
-  is not in the flow.
-- Flat timing of the top with its lanes misses hold by up to 31.9 ps at FF,
-  on input ports into the chain heads, whose budgets count from a mean
-  clock arrival 27.9 ps earlier in the flat design than at sign-off, and on
-  the register pair above; setup -3.7 ps on one path into a lane. 937
-  drivers are unannotated, all without a net or a load.
-- Scan shift passes at both levels (the top's 32 chains, 12,710 scan
-  flops, all shifted intact), and so does the four-state run of the lane
-  and of the top.
+- Flat timing of top-route-7 with lane-route-5 misses setup by 3.7 ps at
+  SS, from `u_reg_core.ctl_enable[1]` into `u_lane1/ctl_enable_q`, 25 ps
+  worse flat than with the lane's view, and hold by 0.5 ps at FF in func
+  on three probe data inputs into `u_ingress.port_data`, whose budgets
+  count from a mean clock arrival that includes the lanes' registers in the
+  flat design. Shift mode passes flat. 937 drivers are unannotated, all
+  without a net or a load.
 - Mutant survivors that change only a latency or a fairness that the
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
+- The GDS writer puts a time stamp in each file, so a rebuilt GDS differs
+  from the last in those bytes alone, and a level's sign-off run must be
+  repeated on it before the top's levels check passes.
 
 ## RTL freeze
 
@@ -82,19 +73,19 @@ so those timing figures are estimates.
 | mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
 | coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 |
-| top setup and hold | >= 0 | setup +21.5 ps; hold -14.1 ps at FF, -5.6 ps at TT (one scan connection), -3.9 ps at FF (one scan input) | top sign-off, top-route-6 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations) | top sign-off, top-route-6 |
-| top flat timing | >= 0 | setup -3.7 ps (SS), hold -31.9 ps (func, FF); lane internal hold 5.5 ps at worst | `make flat-timing`, top-route-6 with lane-route-5 |
+| top setup and hold | >= 0 | setup +21.6 ps, hold +13.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-7 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-7 |
+| top flat timing | >= 0 | setup -3.7 ps (func, SS), hold -0.5 ps (func, FF); shift passes; lane internal hold 5.5 ps at worst | `make flat-timing`, top-route-7 with lane-route-5 |
 | lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, lane-route-5 |
 | lane routing, DRC, LVS | clean | clean | lane sign-off, lane-route-5 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-5 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 4.9% of 20,792 (top-route-6); none sequential or in the clock tree at either level | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 4.9% of 20,926 (top-route-7); none sequential or in the clock tree at either level | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-6 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-6) | `make scan-shift-* four-state-*` |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-7 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-7) | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
