@@ -90,7 +90,7 @@ $(eval $(call stage,$(1),10_detail_route,9_global_route,$(ROUTE_SCRIPT_$(1))))
 $(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl $(PNR)/eco_apply.py,$(SDC_$(1)) $(DONT_USE)))
 $(eval $(call stage,$(1),final,11_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(2)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(PNR)/gds.py $(2)
 	$(PNR)/gds.sh $(1) $(2)
 endef
 

@@ -673,3 +673,84 @@ The hold misses are now three probe data inputs into
 target for input paths, so flat timing reads those paths more than 35 ps
 lower than the top does. The setup miss into ``u_lane1`` is that of
 top-route-6. Both stay in the pending list.
+
+14. GDS without dates
+=====================
+
+KLayout writes the time of writing into the GDS header (BGNLIB) and into
+every structure (BGNSTR), and the kit's merge script that ``gds.sh`` ran
+wrote with the default options. A GDS rebuilt from the same DEF therefore
+differed from the last one in those dates alone, and the top's levels check
+then asked for the lane's sign-off to be run again on it (section 13).
+
+The merge is now run by ``flow/pnr/gds.py``, which calls the kit's
+``merge_gds`` with a layout class whose ``write`` sets KLayout's
+``gds2_write_timestamps`` off. Every date field is then written as zero,
+and the steps of the merge (DEF read, cell layouts, empty-cell and orphan
+checks) are those of the kit. The GDS rule now also depends on
+``gds.py``.
+
+The DEF, database and LEF of lane-route-5 and top-route-7 were copied from
+their build tree into new folders, and each level was streamed into two of
+them, the lane with the old writer (commit 2d9c622) and with the new one,
+the top with the new one:
+
+.. code-block:: text
+
+   cd /var/cache/jpb-h-ci-build
+   B=/var/cache/jpb-h-ci-build/gds-$run    # run: old-a, old-b, new-a, new-b
+   make BUILD=$B -o $B/jpb_lane/final.odb $B/jpb_lane/final.gds
+   B=/var/cache/jpb-h-ci-build/gds-$run    # run: new-a, new-b
+   make BUILD=$B -o $B/jpb_lane/final.odb -o $B/jpb/final.odb -o $B/jpb_lane/final.gds $B/jpb/final.gds
+
+   cmp gds-old-a/jpb_lane/final.gds gds-old-b/jpb_lane/final.gds
+   cmp gds-new-a/jpb_lane/final.gds gds-new-b/jpb_lane/final.gds
+   cmp gds-new-a/jpb/final.gds gds-new-b/jpb/final.gds
+
+.. code-block:: text
+
+   gds-old-a/jpb_lane/final.gds gds-old-b/jpb_lane/final.gds differ: byte 22, line 1
+   (new writer: no output from cmp, exit status 0, for both levels)
+
+.. table:: Two builds of each level's GDS from the same database
+
+   ============  ===========  ================================  ============================
+   level         bytes        old writer                        new writer
+   ============  ===========  ================================  ============================
+   ``jpb_lane``  19,770,724   294 bytes differ (dates)          identical
+   ``jpb``       56,841,906   not compared                      identical
+   ============  ===========  ================================  ============================
+
+The new files were checked against the old ones in two ways. Read record
+by record, with the data of BGNLIB and BGNSTR set aside, the lane's GDS
+(2,122,046 records) and the top's (6,011,801) equal the files of
+lane-route-5 and top-route-7 in ``/var/cache/jpb-r7/build``. Read in KLayout,
+both give the same summary as before:
+
+.. table:: KLayout summary of the new GDS, equal to the old
+
+   ============  =====  ======  =======  ============================
+   level         cells  layers  shapes   bounding box (um)
+   ============  =====  ======  =======  ============================
+   ``jpb_lane``  149    34      153,857  0,0 to 108.432,90.720
+   ``jpb``       236    46      416,335  0,0 to 311.232,211.680
+   ============  =====  ======  =======  ============================
+
+A first trial of the top was streamed without the lane's LEF in its
+folder. The DEF reader then only warns (``Macro not found in LEF file:
+jpb_lane - creating dummy macro``), and the top's bounding box reached
+down to -90.72 um, one lane height below the die. In the flow the LEF is
+always built before the top's stages, so the step was left as it is.
+
+Of the other hand-off files, only the SPEF carries a date (``*DATE
+"07:58:26 Thursday December 24, 2026"`` in lane-route-5's). The DEF, LEF,
+Liberty views and netlists carry none. OpenROAD's ``write_spef`` has no
+option to leave the date out, and it is written inside the final stage
+(``finish.tcl``), whose stamp would change with any edit, so the SPEF was
+left as it is. Its date changes only when the final stage runs again, which
+rewrites the database and the other views too.
+
+The first build after this change writes both GDS files again, with zero
+dates, so the sign-off of both levels must be run once more on them. That
+run has not been made, and neither sign-off command was run on the new
+files here.

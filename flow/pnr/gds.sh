@@ -21,7 +21,7 @@ ${PYTHON:-python3} "$FLOW_HOME/util/generate_klayout_tech.py" \
 GDS_ALLOW_EMPTY="$GDS_ALLOW_EMPTY" klayout -zz -rd design_name="$DESIGN_NAME" \
   -rd in_def="$dir/$DESIGN_NAME.def" -rd in_files="$PLATFORM_DIR/gds/asap7sc7p5t_28_R_220121a.gds $PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds $PLATFORM_DIR/gds/asap7sc7p5t_28_SL_220121a.gds $*" \
   -rd seal_file="" -rd out_file="$dir/final.partial.gds" -rd tech_file="$dir/klayout.lyt" -rd layer_map="" \
-  -r "$FLOW_HOME/util/def2stream.py" >>"$log" 2>&1 || { tail -n 20 "$log"; echo "gds: $level failed (log $log)"; exit 1; }
+  -r flow/pnr/gds.py >>"$log" 2>&1 || { tail -n 20 "$log"; echo "gds: $level failed (log $log)"; exit 1; }
 if grep -q "^\[ERROR\]" "$log"; then
   grep "^\[ERROR\]" "$log" | head
   echo "gds: $level has errors (log $log)"

@@ -40,9 +40,9 @@ Open items of the work so far:
   specification leaves free (two in the lane, two at the top).
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
-- The GDS writer puts a time stamp in each file, so a rebuilt GDS differs
-  from the last in those bytes alone, and a level's sign-off run must be
-  repeated on it before the top's levels check passes.
+- The GDS files are now written without dates, so a rebuild from the same
+  database is byte-identical (route record, section 14). Neither level's
+  sign-off has been run yet on the GDS of the new writer.
 
 ## RTL freeze
 
