@@ -121,6 +121,25 @@ also needs the Debian package rumur; it runs outside CI.
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
 
+CI runs `.ci/run` on a clean checkout with an empty home folder. The script
+installs make and Python 3 when they are missing and calls `make ci`. CI
+took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
+-v`, from a fresh clone with an empty build folder, 24 December 2026). Other
+jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
+command among them, and the one-minute load average was 17.5 in the median
+and 23.8 at most, about 3.2 CPUs of it from CI itself. A run on commit 2d9c622 took 12 min 15 s at a median load of
+10.9. The steps of the run on d09aa4b:
+
+| step of `make ci` | seconds |
+|---|---|
+| function checks of `jpb` (mutants 246 s, run beside bench and coverage) | 248 |
+| function checks of `jpb_lane` | 145 |
+| approved cells, synthesis of both levels and the cell record, with fault runs | 65 |
+| lane from scan swap to global placement, floorplan check | 148 |
+| fault runs of the placement stages and the floorplan check | 67 |
+| `signoff run --early` on the lane and the top | 100 |
+| fault runs of the flat-timing and IR verdicts | 1 |
+
 `make ir-drop` gives the project's own static IR estimate; it stood in
 for the lane's power and ir checks while those stopped (up to lane-route-3)
 and is kept as a cross-check.
