@@ -157,7 +157,8 @@ is a flop at the pin.
    the first key match or after ``length`` nodes, so no null pointer is
    needed.  An empty bucket (length 0) gives a miss without a walk.
 6. Bank arbitration over the four 256 x 64 node banks, with rotating
-   priority among the walkers.
+   priority among the walkers.  A walker that keeps requesting a bank is
+   passed over at most ``WALKERS`` - 1 times before it is granted.
 7. The key compare, one stage behind the read.  After a match, a read
    already issued for the same probe is discarded, while a read for the
    walker's next probe is kept.
@@ -223,7 +224,9 @@ The top contains the following units, in data-flow order.
    register.  Each register stage added on the result path or on
    ``res_ready`` adds one entry.
 7. The write crossbar from four lanes to the eight reorder banks
-   (bank = tag[2:0]), with rotating priority.
+   (bank = tag[2:0]), with rotating priority.  Each lane has the first place
+   once in every four cycles, and the order in which the lanes take it is
+   free.
 8. The reorder buffer with retire and merge (section 7), and the result
    egress register at the east edge.
 9. The register block and its clock-domain crossing, in the south of the
@@ -353,6 +356,8 @@ first half's build row id if it hit and the second half's otherwise, which is
 the first match in chain order.  A split entry waits for both halves, so no
 late half can land in a reused tag.  A read and a write of one address in one
 cycle return the old word, and retire tries the same tag in the next cycle.
+A result written while retire waits on its tag is therefore retired in the
+cycle after its write, in every bank.
 
 After a core reset, the stale epoch is written into all 1,024 entries, eight
 banks in parallel, in 128 cycles.  ``s_probe_tready`` stays 0 until the clear
@@ -543,7 +548,9 @@ ports are tied low in the RTL and listed as inserted for equivalence.
 Clock gates are ICG cells behind ``jpb_clock_gate``.  They are placed on
 each register group with an enable (walker state, queue and ready
 registers, reorder staging, register block).  The enable is ORed with the
-domain's reset, and ``scan_en`` drives the test enable.
+domain's reset, and ``scan_en`` drives the test enable.  The data registers
+behind a gate have no meaning while their valid bit is 0, so a gate that
+stays open changes power and nothing else.
 
 13. Approved cells
 ==================
@@ -576,13 +583,16 @@ are listed in the following table.
    +test=workload      100,352 probes on the workload table, figures for throughput and power
    +test=directed      probes before any load, hits, misses, empty buckets, length-1 chains,
                        back-to-back hits and matches on a chain's last node
-   +test=split         long chains with idle lanes, so chains split, and tag reuse
+   +test=split         long chains with idle lanes, so chains split, and tag reuse, then lone
+                       splits whose latency must not depend on the bank of the second half
    +test=steal_queue   queued-work steals at queue thresholds 8, 0 and 255
-   +test=rob_conflict  result back-pressure while results meet on reorder banks
+   +test=rob_conflict  result back-pressure while results meet on reorder banks, lone probes
+                       through one lane, whose latency must not depend on the reorder bank
    +test=reload        table reload right behind the last probe, with and without a steal
    +test=tag_wrap      1,024 probes in flight and tag reuse
    +test=lanes         lane enables changed under traffic, lane 2 disabled with a deep queue and
-                       while it steals, a load beat behind that traffic, then every lane disabled
+                       while it steals, a load beat behind that traffic, then every lane disabled,
+                       and each lane alone with 32 walks in one node bank (bank rotation)
    +test=core_reset    core reset alone in mid-traffic, access in the first cycle after, sweep
    +test=cfg_reset     cfg reset alone in mid-traffic and during register accesses, sweep
    +test=both_resets   both resets from a random state, core reset in each cycle of a crossing,

@@ -83,6 +83,13 @@ module jpb_tb;
   // long walks that leave about 40 probes queued in each lane
   localparam int  DEEP_PROBES = 320;
 
+  // chains for the timing checks
+  localparam int  BANK_CHAIN_LENGTH  = 16;
+  localparam int  BANK_CHAIN_PROBES  = 32;
+  localparam int  ROTATION_SLACK     = 32;
+  localparam int  LONE_PROBES        = 24;
+  localparam int  SPLIT_CHAIN_LENGTH = 24;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -584,8 +591,9 @@ module jpb_tb;
   // Not visible at the ports, and so not checked: which lane took a given
   // probe (the deal is seen only through the STATUS idle bits), whether a
   // result came from a split and which half arrived first, reorder bank
-  // conflicts, the order in which walkers win a node bank, result latency,
-  // and the steal latency (the RTL asserts the 8-cycle bound).
+  // conflicts, and the steal latency (the RTL asserts the 8-cycle bound).
+  // Bank rotation, the retire read and the first read of donated work are
+  // checked through result timing alone (lanes, rob_conflict and split).
 
   typedef struct packed {
     logic [31:0] key;
@@ -595,6 +603,7 @@ module jpb_tb;
     logic        defined;
     int unsigned serial;
     int unsigned walk;
+    longint      accepted;
   } expected_t;
 
   expected_t expected_q[$];
@@ -620,6 +629,10 @@ module jpb_tb;
   bit     held_valid;
   logic [63:0] held_data;
   int     held_epoch;
+  longint result_latency;
+  longint last_result_cycle;
+  longint widest_gap;
+  int     gap_results;
 
   // A load beat waits until every earlier probe has retired, so at most the
   // last result may still sit in the result output register.
@@ -655,6 +668,7 @@ module jpb_tb;
     entry.defined = defined;
     entry.serial = accepted_total;
     entry.walk = walk;
+    entry.accepted = core_cycle;
     expected_q.push_back(entry);
     if (expected_q.size() > TAGS)
       fail($sformatf("%0d probes in flight, more than %0d", expected_q.size(), TAGS));
@@ -690,6 +704,13 @@ module jpb_tb;
     results_since_reset++;
     results_total++;
     walk_done_since_reset += entry.walk;
+
+    // timing
+    result_latency = core_cycle - entry.accepted;
+    if (gap_results > 0 && core_cycle - last_result_cycle > widest_gap)
+      widest_gap = core_cycle - last_result_cycle;
+    gap_results++;
+    last_result_cycle = core_cycle;
   endfunction
 
   // Core reset takes effect: what was in flight is gone.
@@ -1216,6 +1237,155 @@ module jpb_tb;
       send_pool(slot, kind);
   endtask
 
+  // One chain of BANK_CHAIN_LENGTH nodes in each node bank, at the top of
+  // the bank, and for each a key that walks the whole chain and misses.
+  logic [31:0] bank_keys [4];
+
+  task automatic load_bank_chains();
+    logic [31:0] inverse;
+    logic [7:0]  bucket;
+    logic [9:0]  pointer [BANK_CHAIN_LENGTH];
+    beat_t       beat;
+    inverse = hash_inverse();
+    for (int bank = 0; bank < 4; bank++) begin
+      bucket = 8'(8'hF0 + bank);
+      for (int position = 0; position < BANK_CHAIN_LENGTH; position++)
+        pointer[position] = {2'(bank), 8'(256 - BANK_CHAIN_LENGTH + position)};
+      for (int position = 0; position < BANK_CHAIN_LENGTH; position++) begin
+        beat.user = {KIND_NODE, pointer[position]};
+        beat.data = {2'b0, pointer[(position + 1) % BANK_CHAIN_LENGTH], 20'($urandom()),
+                     {bucket, 24'(position)} * inverse};
+        source_q.push_back(beat);
+      end
+      beat.user = {KIND_DIR, 2'($urandom()), bucket};
+      beat.data = {$urandom(), 1'b0, 11'(BANK_CHAIN_LENGTH), pointer[BANK_CHAIN_LENGTH / 2], pointer[0]};
+      source_q.push_back(beat);
+      bank_keys[bank] = {bucket, 24'hFF_FFFF} * inverse;
+    end
+    drain("bank chains");
+  endtask
+
+  // Four walkers of one lane on one node bank.  Rotating priority passes a
+  // waiting walker over at most three times, so a walk of the chain takes at
+  // most four cycles a node, and a result never waits longer than that plus
+  // the pipeline behind the one before it (ROTATION_SLACK).  A fixed order
+  // starves the last walker for as long as the others find work.
+  task automatic check_bank_rotation();
+    longint widest;
+    longint limit;
+    widest = 0;
+    limit = 4 * BANK_CHAIN_LENGTH + ROTATION_SLACK;
+    load_bank_chains();
+    source_idle_percent = 0;
+    set_sink(SINK_READY, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(ADDR_LANE_ENABLE, 32'(1) << lane);
+      for (int bank = 0; bank < 4; bank++) begin
+        gap_results = 0;
+        widest_gap = 0;
+        for (int index = 0; index < BANK_CHAIN_PROBES; index++)
+          send_probe(bank_keys[bank]);
+        drain("walkers on one node bank");
+        if (widest_gap > limit)
+          fail($sformatf("lane %0d alone, %0d walks in node bank %0d: results %0d cycles apart, limit %0d",
+                         lane, BANK_CHAIN_PROBES, bank, widest_gap, limit));
+        if (widest_gap > widest)
+          widest = widest_gap;
+      end
+    end
+    $display("bank rotation: results at most %0d cycles apart, limit %0d", widest, limit);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+  endtask
+
+  // Lone probes through one lane.  Retire reads the head entry every cycle,
+  // and a read that meets the write of its entry returns the old word and is
+  // repeated, so every lone result leaves the same number of cycles after its
+  // probe, whichever reorder bank its tag selects.
+  task automatic check_lone_latency();
+    longint reference;
+    reference = 0;
+    load_bank_chains();
+    reg_write(ADDR_LANE_ENABLE, 32'h1);
+    source_idle_percent = 0;
+    set_sink(SINK_READY, 100);
+    for (int index = 0; index < LONE_PROBES; index++) begin
+      core_cycles(index % 7);
+      send_probe(bank_keys[index % 4]);
+      drain("lone probes");
+      if (index == 0)
+        reference = result_latency;
+      else if (result_latency != reference)
+        fail($sformatf("lone probe %0d since core reset: result %0d cycles after the probe, the first took %0d",
+                       accepted_since_reset, result_latency, reference));
+    end
+    $display("lone probes: %0d results, each %0d cycles after its probe", LONE_PROBES, reference);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+  endtask
+
+  // Chains whose first half lies in one node bank and whose second half,
+  // from the mid-chain pointer on, lies in the bank of the same number.
+  logic [31:0] split_keys [4];
+
+  task automatic load_split_chains();
+    logic [31:0] inverse;
+    logic [7:0]  bucket;
+    logic [9:0]  pointer [SPLIT_CHAIN_LENGTH];
+    beat_t       beat;
+    inverse = hash_inverse();
+    for (int bank = 0; bank < 4; bank++) begin
+      bucket = 8'(8'hE0 + bank);
+      for (int position = 0; position < SPLIT_CHAIN_LENGTH; position++)
+        pointer[position] = {(position < SPLIT_CHAIN_LENGTH / 2) ? 2'(bank + 1) : 2'(bank), 8'(200 + position)};
+      for (int position = 0; position < SPLIT_CHAIN_LENGTH; position++) begin
+        beat.user = {KIND_NODE, pointer[position]};
+        beat.data = {2'b0, pointer[(position + 1) % SPLIT_CHAIN_LENGTH], 20'($urandom()),
+                     {bucket, 24'(position)} * inverse};
+        source_q.push_back(beat);
+      end
+      beat.user = {KIND_DIR, 2'($urandom()), bucket};
+      beat.data = {$urandom(), 1'b0, 11'(SPLIT_CHAIN_LENGTH), pointer[SPLIT_CHAIN_LENGTH / 2], pointer[0]};
+      source_q.push_back(beat);
+      split_keys[bank] = {bucket, 24'hFF_FFFF} * inverse;
+    end
+    drain("split chains");
+  endtask
+
+  // A lone probe on a split chain with two lanes enabled: one lane walks it
+  // and the other, idle, takes the second half.  An uncontended steal
+  // completes six cycles after the request whatever bank the donated head
+  // lies in, so a lone split takes equally long for every bank.  The idle
+  // gap before each probe sets the phase of the thief's requests against
+  // the offer.  Probes are dealt in turn, so each chain is sent twice and
+  // each lane of the pair is the victim once.
+  task automatic check_steal_by_bank();
+    logic [3:0] pairs [2];
+    longint     latency [4][2];
+    pairs = '{4'h3, 4'hC};
+    load_split_chains();
+    source_idle_percent = 0;
+    set_sink(SINK_READY, 100);
+    foreach (pairs[pair]) begin
+      reg_write(ADDR_LANE_ENABLE, {28'b0, pairs[pair]});
+      for (int gap = -1; gap < 8; gap++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int turn = 0; turn < 2; turn++) begin
+            core_cycles((gap < 0) ? 0 : gap);
+            send_probe(split_keys[bank]);
+            drain("lone split");
+            latency[bank][turn] = result_latency;
+          end
+        end
+        for (int bank = 1; bank < 4 && gap >= 0; bank++)
+          for (int turn = 0; turn < 2; turn++)
+            if (latency[bank][turn] != latency[0][turn])
+              fail($sformatf("lanes %01x, gap %0d, turn %0d: second half in node bank %0d took %0d cycles, in bank 0 %0d",
+                             pairs[pair], gap, turn, bank, latency[bank][turn], latency[0][turn]));
+      end
+    end
+    $display("steal by bank: lone splits took %0d and %0d cycles at the last gap", latency[0][0], latency[0][1]);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1500,6 +1670,7 @@ module jpb_tb;
     chain_threshold_steps();
     $display("split: %0d donations in the first phase", steals_seen);
     check_each_lane();
+    check_steal_by_bank();
   endtask
 
   // One long miss of a power-of-two chain at a time, with the queue level
@@ -1620,6 +1791,7 @@ module jpb_tb;
     set_sink(SINK_READY, 100);
     check_quiet();
     check_each_lane();
+    check_lone_latency();
   endtask
 
   // Table reload right behind the last probe.
@@ -1818,6 +1990,7 @@ module jpb_tb;
     reg_write(ADDR_QUEUE_THRESHOLD, 8);
     reg_write(ADDR_CHAIN_THRESHOLD, 4);
     reg_write(ADDR_LANE_ENABLE, 32'hF);
+    check_bank_rotation();
   endtask
 
   // core_rst_n alone in mid-traffic, at its minimum length.
@@ -2203,6 +2376,10 @@ module jpb_tb;
     held_valid = 1'b0;
     held_data = '0;
     held_epoch = 0;
+    result_latency = 0;
+    last_result_cycle = 0;
+    widest_gap = 0;
+    gap_results = 0;
     reg_busy = 1'b0;
     reg_issued = 0;
     reg_completed = 0;
