@@ -36,8 +36,17 @@ Open items of the work so far:
   count from a mean clock arrival that includes the lanes' registers in the
   flat design. Shift mode passes flat. 937 drivers are unannotated, all
   without a net or a load.
-- Mutant survivors that change only a latency or a fairness that the
-  specification leaves free (two in the lane, two at the top).
+- The default draw of mutants leaves no survivor at either level, now that
+  the testbench checks node bank rotation, the retire read and the first
+  read of donated work through result timing. The draw of `--seed 2`
+  leaves four at the top and six in the lane. Two of them change only what
+  the specification leaves free (the order of the write crossbar's
+  rotation, and a result stage's clock gate held open). The other eight are
+  open: a split granted one read before the midpoint (top #90, #101), the
+  first read of donated work under contention (lane #0), a walker that
+  never offers a split (lane #15), and four cases that read as unreachable
+  without a proof (lane #17, #96, #99, #105). The run record "Testbench
+  mutants at both levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
 - The GDS files are now written without dates, so a rebuild from the same
@@ -69,9 +78,9 @@ so those timing figures are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd |
-| testbench runs | all pass | 12 of 12 pass, on RTL and on the lane's gate netlist | `signoff` bench, gatesim, lane-route-2 |
-| mutants caught | >= 26 of 30, >= 14 of 20 control | top 28 of 30, 20 of 20; lane 29 of 30, 19 of 20 | `signoff --only mutants`, ebc3c0d |
-| coverage | >= 90% lines and branches | top 100% of 728 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only coverage`, ebc3c0d |
+| testbench runs | all pass | 12 of 12 pass on RTL with the timing checks; on the lane's gate netlist before them | `signoff` bench, c68d4e9; gatesim, lane-route-2 |
+| mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 17 of 20; lane 27 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, c68d4e9 (run record "Testbench mutants at both levels") |
+| coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, c68d4e9 |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 |
 | top setup and hold | >= 0 | setup +21.6 ps, hold +13.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-7 |
 | top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-7 |
