@@ -38,7 +38,8 @@ interface, section 7.3.
                                 enabled, after idle gaps of 0 to 7 cycles.  An uncontended
                                 steal completes six cycles after the request whatever bank
                                 holds the donated head, so the time must not depend on the
-                                bank (40 to 43 cycles, by gap and lane).
+                                bank.  It depends only on the gap and on which lane is the
+                                victim.
    =============  ============  ==============================================================
 
 The lanes, rob_conflict and split runs also passed with Verilator seeds 2
@@ -108,7 +109,9 @@ reads as unreachable without a proof.
   inverted (``u_lane3`` walker 0).  A split grant that finds its walker one
   read before the midpoint no longer ends the first half, and the walker
   reads on past the chain's length.  No run makes a split in the last cycle
-  of an offer.  Open.
+  of an offer.  A form of the split check with 8-node chains, tried on the
+  RTL and on these two mutants, made no split there either and was not
+  kept.  Open.
 * Lane #0, ``rtl/lane/jpb_lane_walker.sv:352``, ``first_bank`` of walker 1
   stuck at 0.  The first read of donated work in walker 1 is not given its
   bank, so another walker of the thief can delay it.  The interface
