@@ -63,3 +63,18 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_probes_per_cycle"
 min    = 1.0
+
+# Results leave at one per cycle over the workload, with no growing backlog
+[[goal]]
+figure = "bench_result_rate"
+min    = 0.999
+
+[[goal]]
+figure = "bench_backlog_growth"
+max    = 16
+
+# Outline at RTL freeze: west band, four lanes with their channel and spine,
+# and the east band that clears the north-east keep-out, 311.232 x 211.680 um
+[[goal]]
+figure = "die_area_um2"
+max    = 65882.0

@@ -28,3 +28,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at RTL freeze: 52% starting utilization at 1.2:1 from the first
+# synthesis, 108.432 x 90.720 um
+[[goal]]
+figure = "die_area_um2"
+max    = 9837.0
