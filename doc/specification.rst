@@ -487,6 +487,68 @@ port flop.  The lane's SDC sets an input and output delay of
 the top keeps for the wire and logic between a lane pin and a top register.  Flat timing across both levels
 is checked by the project's own script (section 14.5).
 
+9.3 Lane timing view
+--------------------
+
+The top is built and signed off with the lane's Liberty view at each
+corner.  OpenROAD's model writer takes every port at an ideal edge and
+leaves out the 5% derates, so its checks were up to 25 ps optimistic
+against flat timing.  In top-route-7 the path from
+``u_reg_core.ctl_enable[1]`` to ``u_lane1/ctl_enable_q`` read +21.6 ps at
+the top and -3.7 ps flat.  Of the 25 ps, about 19 ps are the derates on
+the 180 ps from the pin to the flop and on the 220 ps of the lane's clock
+tree, and the rest is the transition at the pin (43 ps of data and 32 ps
+of clock there, against 0 ps in the model).
+
+The view's boundary arcs are therefore timed again in the lane's own
+database, with its parasitics and constraints, and replace the model's:
+
+* Each setup and hold check is a table over the data transition at the
+  pin (5, 40, 80, 160 and 320 ps) and the clock transition at
+  ``core_clk`` (5, 30, 60 and 120 ps).  Setup takes the late data and the
+  early clock, and hold the early data and the late clock, with the 5%
+  derates of the lane's constraints.
+* Each clock-to-output arc is a table over the clock transition and the
+  load.  It is timed without derates, because the top derates the lane's
+  arcs as it derates its own cells.  The slow and typical views carry the
+  late arrival and the fast view, which the top reads for hold, the early
+  one.
+
+The model's output transitions and its clock tree arcs are kept.  On the
+top-route-7 database the tables left each port group between 1.4 ps below
+and 2.3 ps above its flat slack, from the interpolation and from the top's
+wire into the lane pin, which the tables take as an ideal source.  Every
+check of the view therefore carries 3 ps more, and every clock-to-output
+delay 3 ps more in the slow and typical views and 3 ps less in the fast
+one.  The project's flat timing script compares the worst slack of each
+lane port group through the view with the same group flat, setup at SS and
+hold at FF in both modes, and fails where the view reads above flat.
+
+9.4 Hold target of top input paths
+----------------------------------
+
+Flat timing counts the top's port budgets from the register nearest the
+mean ``core_clk`` arrival over every register of the design, the lanes'
+included.  The top's own timing counts them from the register nearest the
+mean of its own registers.  The lanes' registers are clocked earlier than
+the top's, whose tree is delayed to meet the lanes' insertion, so the flat
+reference is earlier.  A path from a top input port then shows less hold
+slack flat than at the top, by the difference between the two references
+at FF:
+
+   offset = arrival(top reference register) - mean(top and lane registers)
+
+The top's route stage computes the offset at FF from the top's registers,
+the clock arrival at each lane's ``core_clk`` pin and the lane's register
+count and mean latency, which the lane's view step writes.  Every endpoint
+is brought to 15 ps of hold at FF, and an endpoint reached from an input
+port to 15 ps plus the offset.  Both slacks already carry the 8 ps hold
+uncertainty, so a port path at its target shows 15 ps of hold in flat
+timing, nearly twice the uncertainty.  On the top-route-7 database the
+offset is 35.9 ps at FF: a top reference at 308.9 ps against a mean of
+273.0 ps over 12,624 registers (3,088 in the top and 2,384 in each lane,
+whose mean latency from its pin is 129.3 ps).
+
 10. Power
 =========
 
@@ -681,7 +743,12 @@ The project's own scripts cover what ``signoff`` does not measure:
 * a scan shift simulation through each chain
 * a four-state simulation (Icarus) in which no control output is unknown
   after reset
-* flat timing across the hierarchy, with both netlists and their parasitics
+* flat timing across the hierarchy, with both netlists and their
+  parasitics, and each lane port group compared with the lane's view
+  (section 9.3).  OpenSTA passes no clock edge through an ICG whose test
+  enable is held at 1, so in shift every gated register would go untimed.
+  The script reads run-time copies of the kit's sequential libraries
+  without the condition on the ICG clock arc.
 * the floorplan and scan targets (utilization, keep-out, pin sides, macro
   orientation, chains, routing layers), checked in CI on the placed design
 * the approved cell list and the banned and SLVT counts at each level

@@ -60,7 +60,8 @@ NETLIST_jpb      := $(PNR_TOP_NETLIST)
 SDC_jpb_lane     := $(LANE_SDC)
 SDC_jpb          := $(TOP_SDC)
 REPORT_SCRIPTS   := $(PNR)/picture.tcl $(PNR)/picture.py $(PNR)/spine.tcl
-LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib $(LANE_DIR)/jpb_lane_typ.lib
+LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib $(LANE_DIR)/jpb_lane_typ.lib \
+                    $(LANE_DIR)/jpb_lane_fast.clock
 
 $(eval $(call stage,jpb_lane,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PNR_LANE_NETLIST) $(DONT_USE)))
 $(eval $(call stage,jpb_lane,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
@@ -99,23 +100,36 @@ $(eval $(call routed,jpb,$(LANE_DIR)/final.gds))
 
 # ---------------------------------------------------------------- views
 # One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output.
+# clock-to-output. write_timing_model's boundary arcs are then replaced by
+# tables with the derates and the slews (view_tables.tcl); the three
+# corners run side by side.
+define view_corner
+THREADS=4 CORNER=$(2) EXPECT=$(BUILD)/$(1)/$(1)_$(3).model.lib SDC_FILE=$(SDC_$(1)) \
+	  $(PNR)/run.sh $(1) views_$(3) final $(PNR)/abstract.tcl && \
+	THREADS=4 CORNER=$(2) EXPECT=$(BUILD)/$(1)/$(1)_$(3).tables SDC_FILE=$(SDC_$(1)) \
+	  $(PNR)/run.sh $(1) tables_$(3) final $(PNR)/view_tables.tcl && \
+	PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(BUILD)/$(1)/$(1)_$(3).model.lib $(BUILD)/$(1)/$(1)_$(3).tables $(BUILD)/$(1)/$(1)_$(3).lib \
+	  flow/$(1)/config.mk $(if $(filter fast,$(3)),early,late)
+endef
+
 define views
 $(BUILD)/$(1)/stamps/abstract: $(SDC_$(1)) FORCE
-	@$(PYTHON) $(PNR)/stamp.py $$@ $$(PNR_COMMON) flow/$(1)/config.mk $(PNR)/abstract.tcl $(SDC_$(1))
+	@$(PYTHON) $(PNR)/stamp.py $$@ $$(PNR_COMMON) flow/$(1)/config.mk $(PNR)/abstract.tcl $(PNR)/view_tables.tcl $(PNR)/view_tables.py $(SDC_$(1))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib &: $(BUILD)/$(1)/stamps/abstract $(BUILD)/$(1)/final.odb
-	CORNER=SLOW EXPECT=$(BUILD)/$(1)/$(1)_slow.lib SDC_FILE=$(SDC_$(1)) \
-	  $(PNR)/run.sh $(1) views_slow final $(PNR)/abstract.tcl
-	CORNER=FAST EXPECT=$(BUILD)/$(1)/$(1)_fast.lib SDC_FILE=$(SDC_$(1)) \
-	  $(PNR)/run.sh $(1) views_fast final $(PNR)/abstract.tcl
-	CORNER=TYP EXPECT=$(BUILD)/$(1)/$(1)_typ.lib SDC_FILE=$(SDC_$(1)) \
-	  $(PNR)/run.sh $(1) views_typ final $(PNR)/abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.clock &: $(BUILD)/$(1)/stamps/abstract $(BUILD)/$(1)/final.odb
+	rm -f $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_*.clock
+	mkdir -p $(BUILD)/$(1)/logs
+	( $(call view_corner,$(1),SLOW,slow) ) > $(BUILD)/$(1)/logs/views_slow.out 2>&1 & \
+	( $(call view_corner,$(1),FAST,fast) ) > $(BUILD)/$(1)/logs/views_fast.out 2>&1 & \
+	( $(call view_corner,$(1),TYP,typ) ) > $(BUILD)/$(1)/logs/views_typ.out 2>&1 & \
+	failed=0; for job in 1 2 3; do wait -n || failed=1; done; \
+	cat $(BUILD)/$(1)/logs/views_slow.out $(BUILD)/$(1)/logs/views_fast.out $(BUILD)/$(1)/logs/views_typ.out; \
+	exit $$$$failed
 endef
 
 $(eval $(call views,jpb_lane))
 $(eval $(call views,jpb))
-TOP_VIEWS := $(TOP_DIR)/jpb.lef $(TOP_DIR)/jpb_slow.lib $(TOP_DIR)/jpb_fast.lib $(TOP_DIR)/jpb_typ.lib
+TOP_VIEWS := $(TOP_DIR)/jpb.lef $(TOP_DIR)/jpb_slow.lib $(TOP_DIR)/jpb_fast.lib $(TOP_DIR)/jpb_typ.lib $(TOP_DIR)/jpb_fast.clock
 
 # ---------------------------------------------------------------- targets
 place-lane: $(LANE_DIR)/7_detail_place.odb

@@ -12,8 +12,22 @@ FLAT_TOP_NETLIST  ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_LANE_SPEF    ?= $(FLAT_LANE_OUT)/parasitics/$$rc.spef
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_OUT)/parasitics/$$rc.spef
 FLAT_MODES    := func shift
+FLAT_LANE_VIEW = $(BUILD)/jpb_lane/jpb_lane_$$corner.lib
 FLAT_CORNERS  := slow fast
-FLAT_KIT_LIBS  = $(call kit_libs,$(if $(filter slow,$(1)),SS,FF))
+FLAT_KIT_LIBS  = $(foreach lib,$(call kit_libs,$(if $(filter slow,$(1)),SS,FF)),\
+                   $(if $(findstring _SEQ_,$(lib)),$(FLAT_DIR)/libs/$(notdir $(lib:.gz=)),$(lib)))
+FLAT_SEQ_LIBS  = $(foreach lib,$(call kit_libs,SS) $(call kit_libs,FF),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+
+# ---------------------------------------------------------------- clock gates
+# With scan_en held at 1 in shift, OpenSTA passes no edge through an ICG,
+# whose clock arc carries the condition (ENA) + (!ENA * SE), and every
+# register behind a gate goes untimed. The run-time copies of the kit's
+# sequential libraries drop that condition on the clock arc, one in each
+# of the ten ICG cells.
+FLAT_ICG = awk '/timing_type : combinational_fall;/ {print; clock_arc = 1; next} \
+  clock_arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {print ""; dropped++; clock_arc = 0; next} \
+  {clock_arc = 0; print} \
+  END {if (dropped != 10) {print FILENAME ": " dropped + 0 " ICG clock conditions dropped, not 10" > "/dev/stderr"; exit 1}}'
 FLAT_SRAM_LIBS = $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # ---------------------------------------------------------------- name clashes
@@ -48,7 +62,11 @@ flat_copy = $(FLAT_CLASHES) $(3) > $(FLAT_DIR)/$(1).$$rc.clashes && \
 .PHONY: flat-timing
 
 flat-timing:
-	mkdir -p $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)/libs
+	@for lib in $(FLAT_SEQ_LIBS); do \
+	  copy=$(FLAT_DIR)/libs/$$(basename $$lib .gz); \
+	  zcat -f $$lib | $(FLAT_ICG) > $$copy || { echo "flat: $$lib: ICG conditions not found"; exit 1; }; \
+	done
 	@for rc in SS FF; do \
 	  $(call flat_copy,jpb,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)) && \
 	  $(call flat_copy,jpb_lane,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF)) || exit 1; \
@@ -61,9 +79,14 @@ flat-timing:
 	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC_FILE=constraints/jpb.$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/jpb.$$rc.v LANE_NETLIST=$(FLAT_DIR)/jpb_lane.$$rc.v \
 	      TOP_SPEF=$(FLAT_DIR)/jpb.$$rc.spef LANE_SPEF=$(FLAT_DIR)/jpb_lane.$$rc.spef \
-	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
+	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt BOUNDARY=$(FLAT_DIR)/$$mode.$$corner.flat.boundary \
 	      sta -no_init -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || failed=1; \
 	    $(PYTHON) flow/flat/flat_verdict.py $(FLAT_DIR)/$$mode.$$corner.log || failed=1; \
+	    MODE=$$mode LIBS="$$libs $(FLAT_LANE_VIEW)" SDC_FILE=constraints/jpb.$$mode.sdc \
+	      TOP_NETLIST=$(FLAT_DIR)/jpb.$$rc.v TOP_SPEF=$(FLAT_DIR)/jpb.$$rc.spef \
+	      BOUNDARY=$(FLAT_DIR)/$$mode.$$corner.view.boundary \
+	      sta -no_init -exit flow/flat/view_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.view.log 2>&1 || failed=1; \
 	  done; \
 	done; \
+	$(PYTHON) flow/flat/boundary.py $(FLAT_DIR) $(FLAT_DIR)/boundary.txt || failed=1; \
 	exit $$failed

@@ -72,6 +72,9 @@ foreach lane $lanes {
 }
 close $out
 
+source flow/flat/boundary.tcl
+boundary_slacks flat $::env(BOUNDARY)
+
 report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout slew} >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
 

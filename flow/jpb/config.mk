@@ -14,6 +14,8 @@ export MACRO_FAST_LIBS    = $(BUILD)/jpb_lane/jpb_lane_fast.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export MACRO_TYP_LIBS     = $(BUILD)/jpb_lane/jpb_lane_typ.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# the lane's register count and mean clock latency at FF (route_hold.tcl)
+export LANE_CLOCK_FILE    = $(BUILD)/jpb_lane/jpb_lane_fast.clock
 
 # ------------------------------------------------------------ scan swap
 export SCAN_ENABLE_PORT   = scan_en
@@ -111,3 +113,8 @@ export FILL_CELLS         = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASA
                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY    = fake.*
 export ROUTED_PICTURE     = runs/jpb_route.png
+
+# ------------------------------------------------------------ views
+# added to the boundary checks of the Liberty views (view_tables.py): the
+# largest residual against flat timing in top-route-7 was 2.3 ps
+export VIEW_MARGIN        = 3

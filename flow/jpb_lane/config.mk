@@ -95,3 +95,8 @@ export FILL_CELLS         = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASA
                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY    = fake.*
 export ROUTED_PICTURE     = runs/jpb_lane_route.png
+
+# ------------------------------------------------------------ views
+# added to the boundary checks of the Liberty views (view_tables.py): the
+# largest residual against flat timing in top-route-7 was 2.3 ps
+export VIEW_MARGIN        = 3

@@ -36,23 +36,67 @@ report_to route_hold_before.rpt {
 # global route (top-route-6: a scan connection from above +2.0 to -21.5 ps
 # at FF), and a scan connection has no cell for the ECO's threshold swaps.
 # Every endpoint under its target gets a delay cell in front of its pin.
-# Paths from input ports aim higher, because flat timing counts their
-# budgets from a mean clock arrival that includes the lanes' registers,
-# 27.9 ps earlier at FF than the top's own (top-route-6).
 set target      15.0
-set port_target 35.0
 set setup_floor 10.0
+
+# Flat timing counts the port budgets from the register nearest the mean
+# clock arrival of the whole design, lanes included, and the top from the
+# one nearest its own registers' mean. The lanes' registers are clocked
+# earlier, so a path from a core_clk input port loses the difference in
+# flat timing, and it aims that much higher at FF. The lanes have no
+# cfg_clk register.
+proc fast_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $times core_clk fast] * 1e12}]
+}
+lassign [::clock_arrival::measure core_clk] clock_name top_pins top_means
+set top_count [dict size $top_pins]
+set top_mean [expr {[dict get $top_means fast] * 1e12}]
+set reference [lindex [at_mean_arrival core_clk] end]
+set top_reference [fast_arrival $reference]
+set lane_count 0
+set lane_mean 0.0
+set lanes_file [open $::env(LANE_CLOCK_FILE)]
+foreach line [split [read $lanes_file] "\n"] {
+  if {[lindex $line 0] eq "core_clk"} {
+    lassign $line clock_name lane_count lane_mean
+  }
+}
+close $lanes_file
+if {$lane_count == 0} {
+  error "route: no core_clk registers in $::env(LANE_CLOCK_FILE)"
+}
+set sum [expr {$top_count * $top_mean}]
+set count $top_count
+foreach lane_pin [get_pins -of_objects [get_cells -filter "ref_name == jpb_lane"] -filter "name == core_clk"] {
+  set sum [expr {$sum + $lane_count * ([fast_arrival $lane_pin] + $lane_mean)}]
+  incr count $lane_count
+}
+set flat_mean [expr {$sum / $count}]
+set port_offset [expr {max(0.0, $top_reference - $flat_mean)}]
+set port_target [expr {$target + $port_offset}]
+puts [format "route: core_clk at FF: top mean %.1f ps over %d registers, reference %.1f ps, flat mean %.1f ps over %d registers" \
+  $top_mean $top_count $top_reference $flat_mean $count]
+puts [format "route: hold target %.1f ps, %.1f ps from input ports" $target $port_target]
 set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-set paths [find_timing_paths -path_delay min -slack_max $port_target \
-  -group_path_count 2000 -endpoint_path_count 1]
-set work {}
-foreach path $paths {
-  set from_port [expr {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""}]
-  set goal [expr {$from_port ? $port_target : $target}]
-  if {[get_property $path slack] < $goal} {
-    lappend work [list [get_full_name [get_property $path endpoint]] $goal]
+# Port paths are searched on their own, since thousands of register paths
+# lie between the two targets.
+set goals [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $target \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  dict set goals [get_full_name [get_property $path endpoint]] $target
+}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                -slack_max $port_target -group_path_count 2000 -endpoint_path_count 1] {
+  if {[get_full_name [get_property $path startpoint_clock]] ne "core_clk"} continue
+  if {[get_property $path slack] < $port_target} {
+    dict set goals [get_full_name [get_property $path endpoint]] $port_target
   }
+}
+set work {}
+dict for {name goal} $goals {
+  lappend work [list $name $goal]
 }
 puts "route: [llength $work] endpoints under their hold target"
 

@@ -1,0 +1,135 @@
+# ============================================================================
+# view_tables.tcl : boundary timing of a level by slew
+# ============================================================================
+
+# write_timing_model takes every port at an ideal edge and leaves out the
+# derates, so its checks were 20 to 25 ps optimistic against flat timing.
+# This session times each boundary path again with the derates on, over a
+# grid of data and clock slews and of loads, and writes the figures that
+# view_tables.py puts into the view. One corner a session, as for the view.
+set ::clock_tree_built 1
+source flow/pnr/load.tcl
+load_stage $::env(PREVIOUS_ODB) $::env(CORNER)
+set design $::env(DESIGN_NAME)
+set level_dir [file dirname $::env(EXPECT)]
+set corner [string tolower $::env(CORNER)]
+
+# Drive, load and port delays come from the grid below.
+set stubbed {set_driving_cell set_input_delay set_output_delay set_load set_input_transition}
+foreach command $stubbed {
+  rename $command kept_$command
+  proc $command {args} {}
+}
+read_constraints
+foreach command $stubbed {
+  rename $command {}
+  rename kept_$command $command
+}
+suppress_message STA 1652
+read_spef $level_dir/$design.spef
+
+# ---------------------------------------------------------------- grid
+set data_slews  {5 40 80 160 320}
+set clock_slews {5 30 60 120}
+set loads       {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_ports [get_full_name $source]]
+  }
+}
+set data_inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock -add_delay $data_inputs
+  set_output_delay 0 -clock $clock -add_delay $outputs
+}
+
+set table [open $::env(EXPECT) w]
+puts $table "# kind\tpin\tclock\ttransition\tindex_1\tindex_2\tps"
+
+proc ps {seconds} {
+  format %.5f [expr {$seconds * 1e12}]
+}
+
+# The source port of an end's capturing clock.
+proc clock_port {path_end} {
+  set clock [$path_end target_clk]
+  return [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+# ---------------------------------------------------------------- checks
+# With the port at time 0, a setup constraint is the data arrival plus the
+# setup time less the capture clock's early latency, and a hold constraint
+# the late latency plus the hold time less the early arrival.
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        foreach {kind side} {setup max hold min} {
+          set ends [find_timing_paths -${transition}_from $port -path_delay $side \
+                      -group_path_count 1 -endpoint_path_count 1]
+          foreach path_end $ends {
+            if {![$path_end is_check] || [$path_end is_path_delay]} continue
+            set arrival [$path_end data_arrival_time]
+            set latency [$path_end target_clk_delay]
+            set margin  [$path_end margin]
+            if {$kind eq "setup"} {
+              set value [expr {$arrival + $margin - $latency}]
+            } else {
+              set value [expr {$latency + $margin - $arrival}]
+            }
+            puts $table "$kind\t$name\t[clock_port $path_end]\t$transition\t$data_slew\t$clock_slew\t[ps $value]"
+          }
+        }
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------- clock to output
+# The top derates these arcs as its own cells, so they are timed without
+# derates. The fast view, which the top reads for hold, takes the early
+# arrival and the others the late one.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach load $loads {
+    set_load $load $outputs
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        set ends [find_timing_paths -${transition}_to $port -path_delay $side \
+                    -group_path_count 1 -endpoint_path_count 1]
+        foreach path_end $ends {
+          if {[$path_end is_unconstrained]} continue
+          set launch [get_full_name [lindex [get_property [get_property $path_end startpoint_clock] sources] 0]]
+          puts $table "delay\t$name\t$launch\t$transition\t$clock_slew\t$load\t[ps [$path_end data_arrival_time]]"
+        }
+      }
+    }
+  }
+}
+close $table
+
+# ---------------------------------------------------------------- register clocks
+# The top's flow needs the mean clock latency of this level's registers
+# to find where flat timing's port budgets start (route_hold.tcl). It is
+# taken with derates at 1 and a clock edge of 30 ps at the port.
+set_input_transition 30 $clock_ports
+set clocks [open [file rootname $::env(EXPECT)].clock w]
+puts $clocks "# clock\tregisters\tmean_ps"
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} continue
+  puts $clocks "$name\t[dict size $pins]\t[ps [lindex [dict values $means] 0]]"
+}
+close $clocks
