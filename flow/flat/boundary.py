@@ -24,6 +24,8 @@ def read(path):
     except OSError as error:
         sys.exit(f"FAIL boundary: {error}")
     for number, line in enumerate(text.splitlines(), 1):
+        if line.startswith("#"):
+            continue
         match = LINE.match(line)
         if not match:
             sys.exit(f"FAIL boundary: {path}:{number}: cannot read '{line}'")

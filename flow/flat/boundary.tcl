@@ -69,6 +69,7 @@ proc boundary_slacks {context file} {
     sts        sts_*
   }
   set out [open $file w]
+  puts $out "# worst slack by lane port group, lanes $context, written by boundary.tcl"
   foreach {group pattern} $groups {
     foreach direction {input output} {
       set pins {}

@@ -19,7 +19,9 @@ ir-drop: $(LANE_DIR)/final.odb
 
 # Each verdict script must fail on a log that lacks a part: flat timing
 # without two lanes' figures and after a read error, with a loaded driver
-# unannotated and with a partly annotated one; IR drop without VSS.
+# unannotated and with a partly annotated one; IR drop without VSS. The
+# boundary comparison must fail on top-route-7's figures with the lane's
+# views as write_timing_model gave them, and on a folder without figures.
 check-own-fault:
 	! $(PYTHON) flow/flat/flat_verdict.py tests/cases/flat_incomplete.log > $(BUILD)/flat_fault.log
 	grep -q 'is incomplete' $(BUILD)/flat_fault.log
@@ -29,4 +31,9 @@ check-own-fault:
 	grep -q 'partially unannotated' $(BUILD)/flat_fault.log
 	! $(PYTHON) flow/ir/ir_verdict.py tests/cases/ir_one_net.log 2.0 > $(BUILD)/ir_fault.log
 	grep -q 'is incomplete' $(BUILD)/ir_fault.log
-	@echo "check-own-fault: both verdicts failed on their broken logs, as expected"
+	! $(PYTHON) flow/flat/boundary.py tests/cases/boundary_optimistic $(BUILD)/boundary_fault.txt > $(BUILD)/boundary_fault.log 2>&1
+	grep -q 'func ctl input setup: view +21.6 ps against flat -3.7 ps' $(BUILD)/boundary_fault.log
+	mkdir -p $(BUILD)/boundary_missing
+	! $(PYTHON) flow/flat/boundary.py $(BUILD)/boundary_missing $(BUILD)/boundary_fault.txt > $(BUILD)/boundary_fault.log 2>&1
+	grep -q 'No such file' $(BUILD)/boundary_fault.log
+	@echo "check-own-fault: the three verdicts failed on their broken inputs, as expected"
