@@ -754,3 +754,98 @@ The first build after this change writes both GDS files again, with zero
 dates, so the sign-off of both levels must be run once more on them. That
 run has not been made, and neither sign-off command was run on the new
 files here.
+
+15. Lane views against flat timing
+==================================
+
+Flat timing of top-route-7 with lane-route-5 missed setup by 3.7 ps on
+``u_reg_core.ctl_enable[1]`` to ``u_lane1/ctl_enable_q``, which the top's
+own timing passed at +21.6 ps through the lane's slow view. The view,
+written by ``write_timing_model``, gave the pin a scalar setup constraint,
+and the same figure came back with the lane's derates set to 1, so the
+model leaves the derates out:
+
+.. code-block:: text
+
+   pin("ctl_enable")  setup_rising  rise_constraint(scalar) values("-47.35631")
+
+Timed flat, the path has 180 ps from the lane pin to the flop's D pin
+(late, 1.05) and 221 ps of lane clock tree from the lane's clock pin to
+the flop (early, 0.95), with 43 ps of data and 32 ps of clock transition
+at the pins, where the model takes both at 0 ps:
+
+.. code-block:: text
+
+      43.0    7.4 1391.1 ^ u_lane1/hold1868/A (HB4xp67_ASAP7_75t_R)
+      60.3  106.8 1497.8 ^ u_lane1/hold1868/Y (HB4xp67_ASAP7_75t_R)
+      16.0    0.0 1567.6 ^ u_lane1/ctl_enable_q/D (SDFHx1_ASAP7_75t_L)
+      32.1    4.5 1398.2 ^ u_lane1/delaybuf_5_core_clk/A (BUFx12_ASAP7_75t_L)
+      25.9    2.6 1619.3 ^ u_lane1/ctl_enable_q/CLK (SDFHx1_ASAP7_75t_L)
+
+The same arc timed in the lane's own database with the derates on and
+ideal edges reads -28.0 ps (19.4 ps above the model), and at the flat
+transitions about -21.5 ps, together the 25 ps by which the top was
+optimistic. The lane's hold constraints were optimistic by as much, and
+its clock-to-output arcs less, since the top derates them as its own
+cells.
+
+The views are now rebuilt from the lane's database (section 9.3 of the
+specification): ``view_tables.tcl`` times every boundary check over five
+data and four clock transitions with the derates, and every
+clock-to-output arc over four clock transitions and seven loads without
+them, one corner a session, and ``view_tables.py`` puts the tables into
+the model's view with 3 ps of margin. The three corners take about 11
+minutes side by side at 4 threads each.
+
+Each lane port group was then timed through the views and flat on the
+top-route-7 databases (``make flat-timing``, which now writes this
+comparison and fails where a view reads above flat). Paths from or to a
+top port are left out, since their budgets count from a reference
+register that differs between the two. Through the scan pins every path
+meets a top port, so there the reference's arrival is taken out of both
+slacks. The following table gives view minus flat in ps, setup at SS and
+hold at FF, in func; shift reads the same to 0.1 ps in every group that
+it times.
+
+.. table:: View minus flat slack by lane port group, top-route-7 (func)
+
+   ==============  ===============  ===============  ===============  ===============
+   group           setup, model     setup, tables    hold, model      hold, tables
+   ==============  ===============  ===============  ===============  ===============
+   core_rst_n in   +27.6            -1.9             +14.7            -2.2
+   ctl in          +25.3            -2.0             +14.5            -1.7
+   dsp in          +15.3            -3.1             +14.4            -1.7
+   dsp out         +18.4            -2.7             -1.9             -2.5
+   res in          +35.8            -4.4             +9.3             -2.4
+   res out         +15.8            -1.5             +2.9             -2.2
+   scan in         +24.8            -2.0             +9.4             -2.2
+   scan out        +17.5            -3.1             -0.4             -2.2
+   stl in          +31.6            -2.8             +20.0            -0.7
+   stl out         +10.1            -3.1             +3.3             -2.6
+   sts out         +14.4            -3.2             +2.0             -2.6
+   ==============  ===============  ===============  ===============  ===============
+
+Without the margin the tables lie between 1.4 ps below and 2.3 ps above
+flat. With them the ``ctl`` path reads -5.7 ps through the view against
+-3.7 ps flat, so the top's own repair now sees it.
+
+Two more faults of the flat script came out on the way. OpenSTA passes no
+clock edge through an ICG whose test enable is held at 1, so in shift the
+flat run had left every gated register untimed. It now reads copies of the
+kit's sequential libraries without the condition on the ICG clock arc, and
+shift at FF reads -0.5 ps on the probe data inputs, as func does, where it
+read +8.9 ps before. The hold target of top input paths was 35 ps. The
+route stage now derives it at FF (section 9.4 of the specification):
+
+.. code-block:: text
+
+   route: core_clk at FF: top mean 303.7 ps over 3088 registers, reference 308.9 ps,
+          flat mean 273.0 ps over 12624 registers
+   route: hold target 15.0 ps, 50.8 ps from input ports
+
+On the top-route-7 database the top's own session reads 29.9 ps on
+``s_probe_tdata[33]``, which the old search, holding 2,000 paths under
+35 ps, never reached: port paths are now searched on their own, and 78
+endpoints from input ports lie under the new target there. Sign-off reads
+the same path at +26.9 ps and flat timing at -0.5 ps, 27.4 ps apart, so
+the derived 35.9 ps covers the difference with 8.5 ps to spare.
