@@ -81,7 +81,10 @@ sta-synth: $(LANE_NETLIST) $(TOP_NETLIST)
 	@echo "jpb:"; cat $(BUILD)/jpb/synth.sta.txt
 
 # ---------------------------------------------------------------- cell record
-CELL_RECORD = $(PYTHON) flow/cells/cell_record.py --cells-dir $(CELLS_DIR)
+# The record names the run (RUN_NAME) and the commit of the checkout.
+RUN_NAME   ?= local
+RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo none)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -modified)
+CELL_RECORD = $(PYTHON) flow/cells/cell_record.py --cells-dir $(CELLS_DIR) --run $(RUN_NAME) --commit $(RUN_COMMIT)
 RECORD_MACROS = $(foreach m,$(LANE_MACROS) $(TOP_MACROS) jpb_lane,--macro $(m))
 
 cells-record: $(LANE_NETLIST) $(TOP_NETLIST) $(APPROVED)
@@ -90,7 +93,7 @@ cells-record: $(LANE_NETLIST) $(TOP_NETLIST) $(APPROVED)
 
 # Every database from the scan swap to the final one, hold and clock
 # buffers with them.
-LAYOUT_STAGES := 1_scan 7_detail_place 8_cts 9_global_route final
+LAYOUT_STAGES := 1_scan 7_detail_place 8_cts 9_global_route 10_detail_route 11_eco final
 
 cells-record-layout: $(APPROVED) $(foreach level,jpb_lane jpb,$(BUILD)/$(level)/final.odb)
 	for level in jpb_lane jpb; do \
