@@ -10,6 +10,7 @@ include flow/ir/ir.mk
 # ---------------------------------------------------------------- hand-off
 # GDS, LEF, Liberty by corner, netlist, SPEF, DEF and SDC of both levels.
 HANDOFF := $(BUILD)/handoff
+include flow/handoff/handoff.mk
 
 handoff: $(TOP_DIR)/final.gds $(LANE_VIEWS) $(TOP_VIEWS) cells-record cells-record-layout
 	for level in jpb_lane jpb; do \
