@@ -43,7 +43,8 @@ clean:
 # any of them failed.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift-lane scan-shift-top \
-                 four-state-rtl four-state-top check-floorplan-final check-floorplan-final-fault
+                 four-state-rtl four-state-top check-floorplan-final check-floorplan-final-fault \
+                 check-handoff-sdc
 
 signoff: handoff
 	@failed=""; \

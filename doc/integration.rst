@@ -84,28 +84,134 @@ probe stream stops.
 5. Hand-off views
 =================
 
-``make`` builds the hand-off views under ``build/handoff/``.  They are listed
-in the following table.  None of them has been built yet.
+``make handoff``, which ``make`` runs, writes the views of each level into
+``build/handoff/<level>/``, where ``<level>`` is ``jpb`` or ``jpb_lane``.
+The files of one level are listed in the following table, with the make
+step that writes each of them.  The cell record and the approved-cell
+script are placed in ``build/handoff/`` itself.
 
-.. table:: Hand-off views
+.. table:: Hand-off files of one level
 
-   ============================  =============================================  ======================
-   view                          content                                        status
-   ============================  =============================================  ======================
-   GDS                           layout of ``jpb`` with its four lanes          not yet available
-   LEF                           abstract of ``jpb``                            not yet available
-   Liberty                       timing of ``jpb`` at the slow, typical and     not yet available
-                                 fast corners
-   netlist                       final Verilog netlist of each level            not yet available
-   SPEF                          parasitics of each level                       not yet available
-   SDC                           constraints of each level, by mode             not yet available
-   partition abstracts           LEF and Liberty of ``jpb_lane``                not yet available
-   cell list and cell records    approved list and the banned and SLVT counts   not yet available
-                                 of each level
-   ============================  =============================================  ======================
+   ===============================  ===============================================  ===========================
+   file                             content                                          written by
+   ===============================  ===============================================  ===========================
+   ``<level>.gds``                  layout, with the kit's cells merged in           GDS step (``route-lane``,
+                                                                                     ``route-top``)
+   ``<level>.lef``                  abstract of the outline, pins and obstructions   views step, slow session
+   ``<level>_slow.lib``             timing model at SS                               views step
+   ``<level>_typ.lib``              timing model at TT                               views step
+   ``<level>_fast.lib``             timing model at FF                               views step
+   ``<level>.v``                    final netlist, with fill, decap and tap cells    final stage
+   ``<level>.spef``                 parasitics of the routed layout, for SS, FF and  final stage, after fill
+                                    TT
+   ``<level>.def``                  placed and routed layout                         final stage
+   ``<level>.<mode>.<corner>.sdc``  constraints of one mode (``func``, ``shift``)    ``make handoff-sdc``, from
+                                    at one corner (``SS``, ``FF``, ``TT``)           the final database
+   ===============================  ===============================================  ===========================
 
 Timing through the memories rests on typical-only macro views with a 10%
 derate, so the Liberty figures of paths through them are estimates.
+
+5.1 Parasitics
+--------------
+
+The kit's extraction rules hold a single corner, so the final stage
+extracts each level once.  Sign-off extracts the layout again for SS, FF
+and TT into ``build/signoff/<level>/parasitics/``, and for lane-route-5 and
+top-route-7 each of those three files equals ``<level>.spef`` apart from
+its date line.  The hand-off therefore carries ``<level>.spef`` alone, for
+all three corners.  Sign-off's files are not copied, because ``make
+handoff`` runs ahead of sign-off.
+
+5.2 Constraints
+---------------
+
+The SDC of each level and mode in ``constraints/`` counts every port budget
+from the mean clock arrival at the block's registers (section 3).  It asks
+the sign-off command's helper for the register nearest that mean while it
+is read, so it can be read only where that command is installed.  The
+hand-off SDC is the same file resolved against the final database at one
+corner.  ``flow/handoff/handoff_sdc.tcl`` reads the committed SDC as
+sign-off does and writes it out again in plain SDC, with these changes:
+
+- Loops and variables are unrolled, and no file is sourced.
+- The register that the helper picked is named by ``-reference_pin``.
+- Every comment is kept, and each path exception also carries the comment
+  above it as its ``-comment``.
+- ``set_propagated_clock [all_clocks]`` is added for the routed tree.
+
+The register is kept as a reference pin rather than written out as a
+figure, because the timer then takes the late clock arrival at that pin
+for the ``-max`` delays and the early one for the ``-min`` delays, as in
+sign-off, and no pair of figures has to be copied for each clock.  Each
+file gives both figures in a comment for a tool without
+``-reference_pin``.  Sign-off times each corner in a session of its own,
+and the register nearest the mean differs by corner, so each corner has its
+own file.  The registers of lane-route-5 and top-route-7 are given in the
+following table.
+
+.. table:: Reference registers of lane-route-5 and top-route-7
+
+   ========  ========  ========================================  =====================================  =======================================
+   level     clock     SS                                        FF                                     TT
+   ========  ========  ========================================  =====================================  =======================================
+   jpb_lane  core_clk  ``g_walker[0].u_walker.older_row[3]``     ``g_walker[2].u_walker.read_key[25]``  ``g_walker[2].u_walker.compare_row[7]``
+   jpb       core_clk  ``u_ingress.u_fifo.g_entry[2].entry[0]``  ``u_rob_write.g_stage[6].build[2]``    ``u_reg_core.steal_count[0]``
+   jpb       cfg_clk   ``u_reg_cfg.wdata_q[10]``                 ``u_reg_cfg.addr_q[1]``                ``u_reg_cfg.state[0]``
+   ========  ========  ========================================  =====================================  =======================================
+
+Three settings of sign-off's session are not constraints and must be made
+in the integrator's session.  Recovery and removal checks and gated
+clock checks are both enabled.  In shift, ``scan_en`` holds the test enable
+of every ICG at 1, and OpenSTA passes no clock edge through an ICG whose
+clock arc carries the kit's ``when`` condition.  The sequential libraries
+are therefore read from copies in which that condition is dropped from the
+clock arc of each ICG, as sign-off and the project's own timing do.
+Without them the registers behind clock gates are untimed in shift.  Read
+with the kit's own files, the lane's shift SDC at SS gives 8,829.7 ps of
+setup and 40.4 ps of hold on lane-route-5, against 2,198.3 and 26.1 ps in
+sign-off.
+
+OpenSTA can neither replace nor remove an input delay that has a reference
+pin.  A port delay must therefore be changed in the file, not set again
+after the file is read.
+
+5.3 Check of the hand-off SDC
+-----------------------------
+
+``make check-handoff-sdc`` reads each hand-off SDC in a fresh OpenSTA
+session on ``<level>.v`` and ``<level>.spef``, with the kit's Liberty at
+that corner and, at the top, the lane's Liberty view of the same corner.
+The check fails when a session does not finish, when a warning is given
+(the only ones admitted come from the fill, decap and tap cells of the
+netlist, which have no Liberty view and are read as black boxes), or when
+the worst setup or hold differs from sign-off's at the same mode and corner
+by more than 1 ps.  It was run on lane-route-5 and top-route-7 against
+their sign-off reports, with the results in the following table.
+
+.. table:: Worst slack of sign-off and of the hand-off SDC (ps), lane-route-5 and top-route-7
+
+   ========  =====  ======  ===============  ===============  ==============  ==============
+   level     mode   corner  setup, sign-off  setup, hand-off  hold, sign-off  hold, hand-off
+   ========  =====  ======  ===============  ===============  ==============  ==============
+   jpb_lane  func   SS      10.791           10.791           26.050          26.050
+   jpb_lane  func   FF      172.366          172.366          6.841           6.841
+   jpb_lane  func   TT      117.852          117.852          14.998          14.998
+   jpb_lane  shift  SS      2198.290         2198.290         26.050          26.050
+   jpb_lane  shift  FF      2359.865         2359.865         6.841           6.841
+   jpb_lane  shift  TT      2305.351         2305.351         14.998          14.998
+   jpb       func   SS      21.560           21.560           28.303          28.303
+   jpb       func   FF      285.831          285.831          13.009          13.009
+   jpb       func   TT      217.649          217.649          18.839          18.839
+   jpb       shift  SS      756.578          756.578          28.303          28.303
+   jpb       shift  FF      997.838          997.838          13.009          13.009
+   jpb       shift  TT      917.662          917.662          18.839          18.839
+   ========  =====  ======  ===============  ===============  ==============  ==============
+
+``make check-handoff-sdc-fault`` runs the check on two broken lane files in
+``tests/cases/``, one with its input delay 2.5 ps late and one with a load
+on a port that the lane does not have.  On lane-route-5 the check failed on
+both, with setup off by 2.500 ps and with the port reported as not found.
 
 6. Keep-out
 ===========

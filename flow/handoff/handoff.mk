@@ -51,6 +51,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
+handoff: $(HANDOFF_SDC_FILES)
+
 # ---------------------------------------------------------------- timing check
 # Each file is read in a fresh OpenSTA session on the hand-off netlist and
 # SPEF, and its worst setup and hold must be within 1 ps of sign-off's at
