@@ -84,14 +84,20 @@ probe stream stops.
 5. Hand-off views
 =================
 
+<<<<<<< HEAD
 ``make handoff``, which ``make`` runs, writes the views of each level into
 ``build/handoff/<level>/``, where ``<level>`` is ``jpb`` or ``jpb_lane``.
 The files of one level are listed in the following table, with the make
 step that writes each of them.  The cell record and the approved-cell
 script are placed in ``build/handoff/`` itself.
+=======
+``make`` builds the hand-off views under ``build/handoff/``.  They are listed
+in the following table.
+>>>>>>> 4e02ead (Scan chain description of each level for test insertion: tests/scan/scan_description.py traces the final netlist with the scan shift trace, checks every chain flop and scan port against the DEF of the same database, and writes build/handoff/<level>/<level>.scan.json (make scan-description, also under make handoff) with each chain's ports, clock, edge, length, first and last flop, inverters and inversion. On lane-route-5: 6 chains of 394 to 398 flops, none inverted, all 2,384 DEF scan flops on a chain; on top-route-7: 32 chains of 89 to 441 flops, chains 24 to 31 inverted. Format and shift data in the integration notes, section 8; README commands)
 
 .. table:: Hand-off files of one level
 
+<<<<<<< HEAD
    ===============================  ===============================================  ===========================
    file                             content                                          written by
    ===============================  ===============================================  ===========================
@@ -108,6 +114,24 @@ script are placed in ``build/handoff/`` itself.
    ``<level>.<mode>.<corner>.sdc``  constraints of one mode (``func``, ``shift``)    ``make handoff-sdc``, from
                                     at one corner (``SS``, ``FF``, ``TT``)           the final database
    ===============================  ===============================================  ===========================
+=======
+   ============================  =============================================  ======================
+   view                          content                                        status
+   ============================  =============================================  ======================
+   GDS                           layout of ``jpb`` with its four lanes          not yet available
+   LEF                           abstract of ``jpb``                            not yet available
+   Liberty                       timing of ``jpb`` at the slow, typical and     not yet available
+                                 fast corners
+   netlist                       final Verilog netlist of each level            not yet available
+   SPEF                          parasitics of each level                       not yet available
+   SDC                           constraints of each level, by mode             not yet available
+   partition abstracts           LEF and Liberty of ``jpb_lane``                not yet available
+   cell list and cell records    approved list and the banned and SLVT counts   not yet available
+                                 of each level
+   scan chain description        chains of each level (section 8.1)             lane-route-5,
+                                                                                top-route-7
+   ============================  =============================================  ======================
+>>>>>>> 4e02ead (Scan chain description of each level for test insertion: tests/scan/scan_description.py traces the final netlist with the scan shift trace, checks every chain flop and scan port against the DEF of the same database, and writes build/handoff/<level>/<level>.scan.json (make scan-description, also under make handoff) with each chain's ports, clock, edge, length, first and last flop, inverters and inversion. On lane-route-5: 6 chains of 394 to 398 flops, none inverted, all 2,384 DEF scan flops on a chain; on top-route-7: 32 chains of 89 to 441 flops, chains 24 to 31 inverted. Format and shift data in the integration notes, section 8; README commands)
 
 Timing through the memories rests on typical-only macro views with a 10%
 derate, so the Liberty figures of paths through them are estimates.
@@ -243,6 +267,90 @@ block.
 
 The block has 32 scan chains, assigned to the lanes and the top as given in
 Riobamba-JPB interface, section 1.  In shift, ``scan_en`` is 1 and both clock
-ports carry the 100 MHz tester clock.  Each chain holds at most about 600
-flops (est.), so one load takes about 600 shift cycles.  Capture mode is not
-timed in sign-off, so at-speed capture is not covered by the block's timing.
+ports carry the 100 MHz tester clock.  The flow limits a chain to 600 flops.
+The longest chain of top-route-7 holds 441 flops, so one load takes 441 shift
+cycles.  Capture mode is not timed in sign-off, so at-speed capture is not
+covered by the block's timing.
+
+8.1 Chain description
+---------------------
+
+The chains of each level are described in a JSON file, which ``make
+scan-description`` (and ``make``) writes to
+``build/handoff/<level>/<level>.scan.json``.  The description is traced in
+the level's final netlist from each ``scan_in`` bit through its scan flops
+and repeaters to ``scan_out``, and its flops are checked against the DEF
+written from the same database.  No file is written when the trace finds a
+fault (a chain that is open, forks, mixes clocks or exceeds the length limit,
+or a scan enable pin not driven from ``scan_en``), or when a scan flop of the
+DEF is on no chain.  The keys of the file are given in the following table.
+
+.. table:: Scan chain description
+
+   ===========  ===============================================================
+   key          content
+   ===========  ===============================================================
+   format       ``jpb-scan-chains 1``
+   generator    script that wrote the file
+   design       ``jpb_lane`` or ``jpb``
+   netlist      file name of the netlist that was traced
+   def          file name of the DEF that was checked
+   scan_enable  scan enable port (``port``) and its value in shift (``shift``)
+   scan_flops   scan flops on the chains, those of the lanes included
+   chains       one record for each chain, in the order of the ``scan_in`` bits
+   ===========  ===============================================================
+
+Each chain record holds the keys in the following table.
+
+.. table:: Chain record
+
+   ===========  ===============================================================
+   key          content
+   ===========  ===============================================================
+   chain        chain index, which is the bit of ``scan_in`` and ``scan_out``
+   scan_in      scan input port bit (``scan_in[3]``)
+   scan_out     scan output port bit
+   clock        clock port of every flop on the chain
+   edge         clock edge that shifts the chain (``rising``)
+   length       number of flops on the chain
+   first        flop whose SI is driven from ``scan_in``
+   last         flop that drives ``scan_out``
+   inverters    inverting repeaters on the chain outside the flops
+   inverted     true when a bit arrives at ``scan_out`` complemented
+   partitions   lanes that the chain runs through, each with its instance,
+                module and the chain index inside the lane
+   ===========  ===============================================================
+
+Instance names are given as in the database, without escapes, with ``/``
+between a lane instance and its flop (``u_lane0/dsp_data_q[15]``).  Note that
+the DEF and the database escape a bracket that is part of an instance name
+(``dsp_data_q\[15\]``), and the netlist writes such a name as an escaped
+identifier.
+
+8.2 Shift data
+--------------
+
+The scan flops (SDFH cells) have only an inverting output, QN, so every flop
+on a chain inverts the bit that it passes on.  A bit applied to
+``scan_in[i]`` is taken by the first flop on the next rising edge and
+reaches ``scan_out[i]`` after ``length`` rising edges.  It arrives
+complemented when ``length`` plus ``inverters`` is odd, which ``inverted``
+gives.  The chains of top-route-7 with lane-route-5 are given in the
+following table.
+
+.. table:: Chains of top-route-7
+
+   ========  =======================  ========  ======================  ========
+   chains    flops in                 clock     length                  inverted
+   ========  =======================  ========  ======================  ========
+   0 to 23   lanes, six chains each   core_clk  398, and 394 on the     no
+                                                sixth chain of a lane
+   24 to 29  top                      core_clk  441                     yes
+   30        top                      core_clk  439                     yes
+   31        top                      cfg_clk   89                      yes
+   ========  =======================  ========  ======================  ========
+
+In the lane's own description, chains 0 to 5 are those of each lane in this
+table, on the lane's ports ``scan_in[0]`` to ``scan_in[5]`` and
+``scan_out[0]`` to ``scan_out[5]``.  No chain of either level has an
+inverting repeater.

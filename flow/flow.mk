@@ -14,7 +14,7 @@ include flow/ir/ir.mk
 HANDOFF := $(BUILD)/handoff
 include flow/handoff/handoff.mk
 
-handoff: $(TOP_DIR)/final.gds $(LANE_VIEWS) $(TOP_VIEWS) cells-record cells-record-layout
+handoff: $(TOP_DIR)/final.gds $(LANE_VIEWS) $(TOP_VIEWS) cells-record cells-record-layout scan-description
 	for level in jpb_lane jpb; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \

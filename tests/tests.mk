@@ -3,11 +3,16 @@
 # ============================================================================
 
 # Netlists default to the flow's final ones. Any stitched netlist can be
-# given instead, for example SCAN_LANE_NETLIST=OUT/layout/final.v. A missing
-# netlist, a tool error or a time-out fails the target.
+# given instead, for example SCAN_LANE_NETLIST=OUT/layout/final.v, with the
+# DEF of the same name beside it. A missing netlist, a tool error or a
+# time-out fails the target.
 
 SCAN_LANE_NETLIST ?= $(BUILD)/jpb_lane/jpb_lane.v
 SCAN_TOP_NETLIST  ?= $(BUILD)/jpb/jpb.v
+SCAN_LANE_DEF     ?= $(SCAN_LANE_NETLIST:.v=.def)
+SCAN_TOP_DEF      ?= $(SCAN_TOP_NETLIST:.v=.def)
+LANE_DESCRIPTION  := $(HANDOFF)/jpb_lane/jpb_lane.scan.json
+TOP_DESCRIPTION   := $(HANDOFF)/jpb/jpb.scan.json
 SCAN_BUILD        ?= $(BUILD)/scan
 SCAN_TIMEOUT      ?= 1800
 SCAN_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
@@ -27,16 +32,38 @@ TOP_MACRO_MODELS  := $(LANE_MACRO_MODELS) tb/macros/fakeregfile_128x64.v
 # ---------------------------------------------------------------- chains
 # Domains and lanes of the chains as the interface fixes them, and the
 # length limit of the flow settings.
-SCAN_CHAIN_MAX    := $(shell sed -n 's/^export SCAN_CHAIN_MAX *= *//p' flow/jpb_lane/config.mk)
+scan_setting       = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+SCAN_CHAIN_MAX    := $(call scan_setting,jpb_lane,SCAN_CHAIN_MAX)
 LANE_DOMAINS      := core_clk:0-5
 TOP_DOMAINS       := core_clk:0-30 cfg_clk:31
 TOP_LANES         := u_lane0:0-5 u_lane1:6-11 u_lane2:12-17 u_lane3:18-23
 SCAN_SHIFT        := $(PYTHON) tests/scan/scan_shift.py --liberty $(SCAN_LIBERTY) \
                        --max-length $(SCAN_CHAIN_MAX) --timeout $(SCAN_TIMEOUT)
 FOUR_STATE        := $(PYTHON) tests/scan/four_state.py --timeout $(SCAN_TIMEOUT)
+SCAN_DESCRIBE     := $(PYTHON) tests/scan/scan_description.py --liberty $(SCAN_LIBERTY) --max-length $(SCAN_CHAIN_MAX)
+SCAN_DESCRIBERS   := tests/scan/scan_description.py tests/scan/scan_chains.py tests/scan/netlist.py \
+                     tests/scan/cell_models.py
 
-.PHONY: scan-shift-lane scan-shift-top four-state-rtl four-state-lane four-state-top \
+.PHONY: scan-description scan-shift-lane scan-shift-top four-state-rtl four-state-lane four-state-top \
         check-scan-fault check-four-state-fault
+
+# ---------------------------------------------------------------- description
+# The final stage writes each level's netlist and DEF beside its database.
+# The rules below let make see them as its products.
+$(LANE_DIR)/jpb_lane.v $(LANE_DIR)/jpb_lane.def: $(LANE_DIR)/final.odb ;
+$(TOP_DIR)/jpb.v $(TOP_DIR)/jpb.def: $(TOP_DIR)/final.odb ;
+
+scan-description: $(LANE_DESCRIPTION) $(TOP_DESCRIPTION)
+
+$(LANE_DESCRIPTION): $(SCAN_LANE_NETLIST) $(SCAN_LANE_DEF) $(SCAN_DESCRIBERS) flow/jpb_lane/config.mk
+	@$(SCAN_DESCRIBE) --top jpb_lane --netlist $(SCAN_LANE_NETLIST) --def $(SCAN_LANE_DEF) \
+	  --scan-enable $(call scan_setting,jpb_lane,SCAN_ENABLE_PORT) \
+	  --async-ports "$(call scan_setting,jpb_lane,ASYNC_RESET_PORTS)" --out $@
+
+$(TOP_DESCRIPTION): $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SCAN_TOP_DEF) $(SCAN_DESCRIBERS) flow/jpb/config.mk
+	@$(SCAN_DESCRIBE) --top jpb --netlist $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) --def $(SCAN_TOP_DEF) \
+	  --scan-enable $(call scan_setting,jpb,SCAN_ENABLE_PORT) \
+	  --async-ports "$(call scan_setting,jpb,ASYNC_RESET_PORTS)" --out $@
 
 # ---------------------------------------------------------------- scan shift
 scan-shift-lane:

@@ -103,7 +103,7 @@ so those timing figures are estimates.
 | rtl/ | SystemVerilog RTL: common wrappers, the lane and the top |
 | tb/ | the testbench and the own behavioural SRAM models |
 | model/ | reference model, case generator and the two Murphi protocol models |
-| tests/ | scan shift and four-state simulations; tests/cases/ holds vector files and bad inputs written by the project |
+| tests/ | scan chain description, scan shift and four-state simulations; tests/cases/ holds vector files and bad inputs written by the project |
 | constraints/ | SDC by level and mode |
 | flow/ | cell list, synthesis, the layout stages from scan swap to GDS, flat timing and IR scripts |
 | designs/, signoff/ | design descriptions and sign-off configurations, with the locked limits |
@@ -121,12 +121,13 @@ also needs the Debian package rumur; it runs outside CI.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at both levels, and the own checks' fault runs |
-| `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by mode and corner) under `build/handoff/`, with the cell record |
+| `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by mode and corner, scan chain description) under `build/handoff/`, with the cell record |
 | `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`), and the hand-off SDC against sign-off's figures (`check-handoff-sdc`); hours |
 | `make synth` | approved cell list and synthesis of both levels |
 | `make place-lane`, `make route-lane`, `make place-top`, `make route-top` | the layout stages of one level |
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-handoff-sdc-fault` | the hand-off SDC of each level, mode and corner from the final databases; each read alone in OpenSTA and compared with sign-off's worst setup and hold (within 1 ps, no warning); the check's fault run |
 | `make flat-timing`, `make ir-drop` | flat timing of the top with its lanes; own static IR drop estimate |
+| `make scan-description` | scan chain description of each level from its final netlist and DEF (`build/handoff/<level>/<level>.scan.json`) |
 | `make scan-shift-lane`, `make scan-shift-top`, `make four-state-rtl`, `make four-state-top` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
