@@ -354,3 +354,22 @@ In the lane's own description, chains 0 to 5 are those of each lane in this
 table, on the lane's ports ``scan_in[0]`` to ``scan_in[5]`` and
 ``scan_out[0]`` to ``scan_out[5]``.  No chain of either level has an
 inverting repeater.
+
+8.3 Checks of the description
+-----------------------------
+
+``make scan-shift-lane`` and ``make scan-shift-top`` read the description of
+their level.  The testbench is built for the described number of chains and
+flushed for the longest of them.  Every key of a chain record must equal the
+trace of the netlist, the simulated length and inversion of each chain must
+equal the description, and the shifted marker must reach the first flop
+after one rising edge and the last flop after ``length`` rising edges.
+``make check-scan-fault`` runs scan shift on a lane description with chain 2
+one flop short and the first and last flops of chain 4 swapped, and passes
+only when these faults are found and no others.  It also requires that no
+description is written from a lane DEF in which one scan flop is renamed.
+It runs outside CI, because it needs the final lane netlist.
+
+Both scan shift runs passed with their descriptions on lane-route-5 and
+top-route-7, and the fault run passed on lane-route-5.  The description has
+not yet been written by a ``make`` from an empty build folder.

@@ -16,6 +16,9 @@ import scan_chains
 
 FORMAT = "jpb-scan-chains 1"
 GENERATOR = "tests/scan/scan_description.py"
+IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+CHAIN_KEYS = ("chain", "scan_in", "scan_out", "clock", "edge", "length", "first", "last", "inverters", "inverted",
+              "partitions")
 
 
 # ---------------------------------------------------------------- names
@@ -23,6 +26,11 @@ def plain(flop):
     """Database name of a traced flop: levels joined by '/', without the
     Verilog escapes."""
     return "/".join(part[1:] if part.startswith("\\") else part for part in flop.split("/"))
+
+
+def verilog_path(name):
+    """Hierarchical Verilog reference of a database name."""
+    return ".".join(part if IDENTIFIER.fullmatch(part) else f"\\{part} " for part in name.split("/"))
 
 
 def unescape(name):
@@ -69,6 +77,60 @@ def describe(design, chains):
                            for instance, inner in chain.children],
         })
     return records
+
+
+def load(path):
+    """A description file, with the keys that the checks read."""
+    try:
+        with open(path) as handle:
+            description = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"description {path}: {error}")
+    if description.get("format") != FORMAT:
+        raise SystemExit(f"description {path}: format is {description.get('format')!r}, expected {FORMAT!r}")
+    for key in ("design", "scan_enable", "chains"):
+        if key not in description:
+            raise SystemExit(f"description {path}: no {key}")
+    for record in description["chains"]:
+        missing = [key for key in CHAIN_KEYS if key not in record]
+        if missing:
+            raise SystemExit(f"description {path}: chain {record.get('chain')} has no {', '.join(missing)}")
+    return description
+
+
+def compare(description, design, chains):
+    """Differences between a description and the chains traced in a netlist."""
+    problems = []
+    if description["design"] != design.module.name:
+        problems.append(f"the description is of {description['design']}, not {design.module.name}")
+    if description["scan_enable"].get("port") != design.scan_enable:
+        problems.append(f"the description gives scan enable {description['scan_enable'].get('port')}, "
+                        f"the netlist is traced from {design.scan_enable}")
+    described = {record["chain"]: record for record in description["chains"]}
+    traced = {record["chain"]: record for record in describe(design, chains)}
+    for index in sorted(set(described) - set(traced)):
+        problems.append(f"chain {index} is in the description but not in the netlist")
+    for index in sorted(set(traced) - set(described)):
+        problems.append(f"chain {index} is in the netlist but not in the description")
+    for index in sorted(set(described) & set(traced)):
+        for key in CHAIN_KEYS[1:]:
+            if described[index][key] != traced[index][key]:
+                problems.append(f"chain {index} {key} is {json.dumps(described[index][key])} in the description, "
+                                f"{json.dumps(traced[index][key])} in the netlist")
+    return problems
+
+
+def find_flop(design, name):
+    """Cell of a flop given by its database name, or None."""
+    module = design.module
+    parts = name.split("/") if name else [""]
+    for part in parts[:-1]:
+        instance = module.instances.get(part) or module.instances.get(f"\\{part}")
+        if instance is None or instance.master not in design.modules:
+            return None
+        module = design.modules[instance.master]
+    instance = module.instances.get(parts[-1]) or module.instances.get(f"\\{parts[-1]}")
+    return instance.master if instance is not None else None
 
 
 # ---------------------------------------------------------------- database

@@ -6,7 +6,7 @@
 
 module scan_lane_tb;
 
-  localparam int CHAINS = 6;
+  parameter int CHAINS = 6;
 
   logic               clk = 1'b0;
   logic [CHAINS-1:0]  scan_in;

@@ -6,7 +6,7 @@
 
 module scan_top_tb;
 
-  localparam int CHAINS = 32;
+  parameter int CHAINS = 32;
 
   logic               clk = 1'b0;
   logic [CHAINS-1:0]  scan_in;

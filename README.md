@@ -94,7 +94,7 @@ so those timing figures are estimates.
 | SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 4.9% of 20,926 (top-route-7); none sequential or in the clock tree at either level | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-7 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-7) | `make scan-shift-* four-state-*` |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-7); both levels' chains as in their scan chain descriptions | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
@@ -128,7 +128,8 @@ also needs the Debian package rumur; it runs outside CI.
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-handoff-sdc-fault` | the hand-off SDC of each level, mode and corner from the final databases; each read alone in OpenSTA and compared with sign-off's worst setup and hold (within 1 ps, no warning); the check's fault run |
 | `make flat-timing`, `make ir-drop` | flat timing of the top with its lanes; own static IR drop estimate |
 | `make scan-description` | scan chain description of each level from its final netlist and DEF (`build/handoff/<level>/<level>.scan.json`) |
-| `make scan-shift-lane`, `make scan-shift-top`, `make four-state-rtl`, `make four-state-top` | scan shift through every chain; four-state reset simulation (Icarus) |
+| `make scan-shift-lane`, `make scan-shift-top`, `make four-state-rtl`, `make four-state-top` | scan shift through every chain, checked against the scan chain description; four-state reset simulation (Icarus) |
+| `make check-scan-fault` | scan shift on broken lane netlists and on a broken lane description, each of which must fail; outside CI, since it needs the final lane netlist |
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make model` | the Murphi models of the steal and retire protocol |
 
