@@ -84,20 +84,14 @@ probe stream stops.
 5. Hand-off views
 =================
 
-<<<<<<< HEAD
 ``make handoff``, which ``make`` runs, writes the views of each level into
 ``build/handoff/<level>/``, where ``<level>`` is ``jpb`` or ``jpb_lane``.
 The files of one level are listed in the following table, with the make
 step that writes each of them.  The cell record and the approved-cell
 script are placed in ``build/handoff/`` itself.
-=======
-``make`` builds the hand-off views under ``build/handoff/``.  They are listed
-in the following table.
->>>>>>> 4e02ead (Scan chain description of each level for test insertion: tests/scan/scan_description.py traces the final netlist with the scan shift trace, checks every chain flop and scan port against the DEF of the same database, and writes build/handoff/<level>/<level>.scan.json (make scan-description, also under make handoff) with each chain's ports, clock, edge, length, first and last flop, inverters and inversion. On lane-route-5: 6 chains of 394 to 398 flops, none inverted, all 2,384 DEF scan flops on a chain; on top-route-7: 32 chains of 89 to 441 flops, chains 24 to 31 inverted. Format and shift data in the integration notes, section 8; README commands)
 
 .. table:: Hand-off files of one level
 
-<<<<<<< HEAD
    ===============================  ===============================================  ===========================
    file                             content                                          written by
    ===============================  ===============================================  ===========================
@@ -113,25 +107,9 @@ in the following table.
    ``<level>.def``                  placed and routed layout                         final stage
    ``<level>.<mode>.<corner>.sdc``  constraints of one mode (``func``, ``shift``)    ``make handoff-sdc``, from
                                     at one corner (``SS``, ``FF``, ``TT``)           the final database
+   ``<level>.scan.json``            scan chains for test insertion (section 8.1)     ``make scan-description``,
+                                                                                     from the final netlist
    ===============================  ===============================================  ===========================
-=======
-   ============================  =============================================  ======================
-   view                          content                                        status
-   ============================  =============================================  ======================
-   GDS                           layout of ``jpb`` with its four lanes          not yet available
-   LEF                           abstract of ``jpb``                            not yet available
-   Liberty                       timing of ``jpb`` at the slow, typical and     not yet available
-                                 fast corners
-   netlist                       final Verilog netlist of each level            not yet available
-   SPEF                          parasitics of each level                       not yet available
-   SDC                           constraints of each level, by mode             not yet available
-   partition abstracts           LEF and Liberty of ``jpb_lane``                not yet available
-   cell list and cell records    approved list and the banned and SLVT counts   not yet available
-                                 of each level
-   scan chain description        chains of each level (section 8.1)             lane-route-5,
-                                                                                top-route-7
-   ============================  =============================================  ======================
->>>>>>> 4e02ead (Scan chain description of each level for test insertion: tests/scan/scan_description.py traces the final netlist with the scan shift trace, checks every chain flop and scan port against the DEF of the same database, and writes build/handoff/<level>/<level>.scan.json (make scan-description, also under make handoff) with each chain's ports, clock, edge, length, first and last flop, inverters and inversion. On lane-route-5: 6 chains of 394 to 398 flops, none inverted, all 2,384 DEF scan flops on a chain; on top-route-7: 32 chains of 89 to 441 flops, chains 24 to 31 inverted. Format and shift data in the integration notes, section 8; README commands)
 
 Timing through the memories rests on typical-only macro views with a 10%
 derate, so the Liberty figures of paths through them are estimates.
