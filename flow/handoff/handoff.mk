@@ -29,6 +29,10 @@ handoff_libs = $(foreach lib,$(call kit_libs,$(2)),$(if $(findstring _SEQ_,$(lib
   $(FLAT_SRAM_LIBS) $(if $(filter jpb,$(1)),$(LANE_DIR)/jpb_lane_$(HANDOFF_VIEW_$(2)).lib)
 
 # ---------------------------------------------------------------- hand-off SDC
+# The final stage writes the parasitics beside its database.
+$(LANE_DIR)/jpb_lane.spef: $(LANE_DIR)/final.odb ;
+$(TOP_DIR)/jpb.spef: $(TOP_DIR)/final.odb ;
+
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/handoff/handoff_sdc.tcl \
