@@ -659,7 +659,8 @@ are listed in the following table.
    +test=cfg_reset     cfg reset alone in mid-traffic and during register accesses, sweep
    +test=both_resets   both resets from a random state, core reset in each cycle of a crossing,
                        sweep
-   +test=registers     every register, reserved addresses, thresholds and counters
+   +test=registers     every register, requests back to back, reserved addresses, thresholds and
+                       counters
    ==================  ========================================================================
 
 Every reset after power-on lasts exactly the minimum of 40 ns, and both of

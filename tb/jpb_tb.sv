@@ -1226,6 +1226,37 @@ module jpb_tb;
     reg_write(ADDR_LANE_ENABLE, 32'hF);
   endtask
 
+  // Requests queued together, so that each is presented in the cycle after
+  // the previous ack.  A write is acknowledged only once the core holds it,
+  // so the read behind it returns the new value, and a STATUS read behind a
+  // LANE_ENABLE write shows the new enables as lane idle bits.
+  task automatic check_back_to_back();
+    logic [31:0] enable;
+    logic [31:0] status;
+    int          ticket;
+    drain("back-to-back requests");
+    core_cycles(60);
+    for (int index = 0; index < 16; index++) begin
+      enable = 32'(4'(index * 7 + 3));
+      void'(reg_post(1'b1, ADDR_LANE_ENABLE, enable));
+      ticket = reg_post(1'b0, ADDR_STATUS, 0);
+      void'(reg_post(1'b0, ADDR_LANE_ENABLE, 0));
+      reg_wait(ticket + 1);
+      status = reg_answer[(ticket - 1) % 64];
+      if (status[3:0] != enable[3:0])
+        fail($sformatf("STATUS lane idle %01x in the read right behind a LANE_ENABLE write of %01x", status[3:0],
+                       enable[3:0]));
+    end
+
+    void'(reg_post(1'b1, ADDR_CHAIN_THRESHOLD, 32'h3C5));
+    void'(reg_post(1'b0, ADDR_CHAIN_THRESHOLD, 0));
+    void'(reg_post(1'b0, ADDR_QUEUE_THRESHOLD, 0));
+    void'(reg_post(1'b1, ADDR_QUEUE_THRESHOLD, 32'hA6));
+    ticket = reg_post(1'b0, ADDR_QUEUE_THRESHOLD, 0);
+    reg_wait(ticket);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
+  endtask
+
   // Status and counter snapshots under traffic, each held to its range.
   task automatic poll_counters(input int count);
     for (int index = 0; index < count; index++)
@@ -2239,6 +2270,7 @@ module jpb_tb;
     reg_write(ADDR_LANE_ENABLE, 0);
     check_quiet();
     reg_write(ADDR_LANE_ENABLE, 32'hF);
+    check_back_to_back();
 
     // read-only registers ignore writes
     for (int index = 0; index < 6; index++)
