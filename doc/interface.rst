@@ -257,29 +257,158 @@ probes already accepted continue to completion.
 6. Collisions
 =============
 
-The following table gives the outcome where requests meet on one address or
-resource.
+The following table gives the outcome wherever two requests can meet on one
+address or resource, and the testbench run that checks it.  A check is a
+comparison in the testbench or an assertion in the RTL that fails when the
+outcome differs.  The assertions are active in every run.
 
-.. table:: Outcome of colliding requests
+.. list-table:: Outcome of colliding requests
+   :header-rows: 1
+   :widths: 24 44 32
 
-   ====================================  ==============================================
-   case                                  outcome
-   ====================================  ==============================================
-   reorder-buffer read and write of one  the read returns the old word; retire tries
-   address in one cycle                  the tag again in the next cycle
-   two halves of one tag arrive          written one after the other, in either order;
-   together                              the result is the same
-   several results for one reorder       one is written per cycle by rotating priority;
-   bank                                  the others wait in their lane's input FIFO
-   steal grant against the victim's own  the donation takes the entry; the victim's free
-   use of its last ready-slot entry      walker waits for the next one
-   steal grant for a chain whose         the victim replies no-work; the thief may ask
-   walker has reached the midpoint       again
-   load beat against probes in flight    the load beat waits (section 2.3)
-   register write during either reset    acknowledged after the reset and applied
-                                         over the reset values (section 4.1)
-   probe and load beat in one lane       cannot meet: the barrier keeps them apart
-   ====================================  ==============================================
+   * - case
+     - outcome
+     - checked by
+   * - load beat against probes in flight
+     - The load beat is taken and held, and no further beat is taken until
+       every earlier result has left (section 2.3).  Earlier probes see the
+       old table.
+     - ``+test=reload``: each result against the table in force when its
+       probe was accepted, and a failure when a beat is taken behind a held
+       load beat while results remain
+   * - probe walk and load beat on one directory or node bank
+     - Cannot meet, because the barrier keeps them apart.  The banks do not
+       arbitrate between the two.
+     - ``+test=reload``, by the checks of the row above
+   * - reorder-buffer read and write of one address in one cycle
+     - The read returns the old word, and retire reads the same tag again in
+       the next cycle.
+     - ``+test=rob_conflict``: lone probes through one lane must all take
+       the same number of cycles, whichever reorder bank the tag selects
+       (retry only, see below)
+   * - results for one reorder bank from several lanes in one cycle
+     - One is written per cycle, and the others wait in their lane's result
+       input FIFO.  The first place moves to the next lane in every cycle,
+       so each lane has it once in four cycles.
+     - ``+test=rob_conflict``: order and content of every result under
+       back-pressure, FIFO overflow assertion (rotation not checked)
+   * - two lanes returning the two halves of one tag in one cycle
+     - Both halves go to the bank of the tag and are written one after the
+       other, in either order.  The merged result is the same.
+     - ``+test=split``: each result against the first match in chain order,
+       with matches in either half.  A lost half leaves its tag unretired and
+       stops the run.
+   * - steal requests from several lanes in one cycle
+     - The thieves are served one after another, and each takes the best
+       victim not yet granted in that cycle.  The first place moves to the
+       next lane in every cycle with a request.  A thief left without a
+       victim gets a no-work reply, so every thief gets exactly one reply.
+     - every run: RTL assertions that each request is answered within eight
+       cycles and that no thief gets two replies in one cycle (order of
+       service not checked)
+   * - victim choice among several offering lanes
+     - An entry offer ranks above a split offer, and among entry offers the
+       highest ``sts_level`` wins.  Ties, and the choice among split offers,
+       go by a priority that moves to the next lane in every cycle with a
+       grant.  A lane offering both is granted an entry.  The thief and a
+       lane with an open grant are never chosen.
+     - not checked.  A second grant to a lane with an open grant leaves a
+       thief without a reply, which the assertions of the row above catch.
+   * - entry grant against the victim's own walker taking its last
+       ready-slot entry
+     - The donation takes the entry, and the walker waits for the next one.
+     - ``+test=steal_queue``: every result, and ``NODE_READ_COUNT`` against
+       the chain lengths with every walk a whole chain.  An entry walked and
+       donated is read twice, and one that neither takes never retires.
+   * - grant that finds the offer gone (no ready-slot entry left, or no
+       whole walk before node m)
+     - The victim replies no-work, and the thief may ask again.
+     - ``+test=split``: ``NODE_READ_COUNT`` against the chain lengths of the
+       long misses, and the RTL assertion on the reply
+   * - grant at a lane that is itself waiting for a donation
+     - The lane answers from its ready slot or from a busy whole walk, and
+       never gives away its reserved walker.
+     - ``+test=split``: RTL assertions on the lane's own reply and on the
+       first read of the work donated to it
+   * - lane enable cleared while a donation is on its way to the lane
+     - The donation loads the reserved walker, and the lane finishes it
+       (section 4.2).
+     - ``+test=lanes``: every result with lane 2 disabled 16 times while it
+       steals, and the RTL assertion on the reply
+   * - first read of donated work against other walkers on one node bank
+     - The first read is granted, and requests of the other walkers for that
+       bank wait for a later cycle.
+     - every run with steals: RTL assertion that the first read issues.
+       ``+test=split``: a lone split takes equally long whatever bank the
+       second half starts in.
+   * - walkers of one lane on one node bank
+     - Rotating priority.  A waiting walker is passed over at most
+       ``WALKERS`` - 1 times.
+     - ``+test=lanes``: results of 32 walks in one bank at most
+       4 x 16 + 32 cycles apart, each lane alone
+   * - register write and read of one register in one cycle
+     - Cannot meet.  The port carries one request at a time, and ``reg_we``
+       makes it a write or a read.
+     - none, since the case cannot occur
+   * - register read in the cycle after the ack of a write of the same
+       register, or a write after a read
+     - The read returns the written value, because the registers are read
+       on the cfg side and the write is acknowledged only after the core
+       has taken it over.  A read ahead of a write returns the old value.
+     - ``+test=registers``: requests queued back to back, read data against
+       the written values
+   * - ``STATUS`` read in the cycle after the ack of a ``LANE_ENABLE``
+       write
+     - The lane idle bits show the new enables on lanes without work.  At
+       the clocks of section 1 the read's snapshot is taken at least 40
+       ``core_clk`` cycles after the core took over the write, and the idle
+       bits follow the core's enables within four cycles.
+     - ``+test=registers``: 16 enable values, the lane idle bits of the read
+       right behind each write against the value written
+   * - ``LANE_ENABLE`` write against probes being dealt
+     - A probe keeps the enables in force when ``s_probe_tready`` was
+       decided, so it always finds an enabled lane, and probes accepted
+       before the ack may still go to a lane being disabled (section 4.2).
+     - ``+test=lanes``: every result, a failure when a probe is accepted with
+       every lane disabled, and an RTL assertion that every accepted probe
+       has an enabled lane
+   * - counter or ``STATUS`` read against events in the same ``core_clk``
+       cycle
+     - The snapshot holds the events of the cycles before the core takes the
+       request (one cycle fewer for the counters of section 4.2 that take in
+       events late).  Which events fall before it is free within the life of
+       the request.
+     - ``+test=rob_conflict`` and ``+test=tag_wrap``: each snapshot between
+       the counts at the request and at the ack
+   * - register request during either reset
+     - Acknowledged after the reset and the register copy, and a write is
+       applied over the values left by the reset (section 4.1).
+     - ``+test=core_reset``, ``+test=cfg_reset``, ``+test=both_resets``: read
+       data against the reset or written values, and the lane idle bits
+       against the enables that the core should hold
+
+The testbench sees only the ports of the top, so its own output cannot show
+that a run reaches a case inside the block.  Counters on the internal
+signals, in a copy of the testbench that is not kept, found each case inside
+the block in the runs named.  The load barrier and walkers on one node bank
+were not counted, because the checks of those rows force them.  The two
+halves of one tag met in one cycle 19 times in ``+test=split``, and an entry
+grant found no entry left only once in each of ``+test=lanes`` and
+``+test=cfg_reset``.
+
+The following points are not checked by any run:
+
+* A register write and read of one register in one cycle, which cannot
+  occur.
+* That a reorder-buffer read meeting a write returns the old word.  A read
+  that returned the new word would retire every lone probe one cycle earlier
+  in every bank alike, which the latency comparison does not see.
+* The rotation of the first place among lanes at the reorder banks.  A
+  fixed order would only delay the results of the last lane while others
+  have results for the same bank, and no run measures that delay.
+* The order in which several thieves are served, and the victim choice.
+  Every choice gives the same results at the ports, and no run measures the
+  timing differences between them.
 
 7. Lane partition ports
 =======================
