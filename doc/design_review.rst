@@ -68,8 +68,11 @@ added DR-20 to DR-22.
      - serious
      - Idle counts every pipeline stage, and the thief reserves its free
        walker until the donation or a no-work reply arrives.
-     - steal-bound assertion in the RTL, under +test=workload
-     - partly: the assertion holds in every run, but the workload run makes no steals
+     - steal-bound assertion in the RTL, judged in +test=split,
+       +test=steal_queue and +test=lanes, which make steals; the workload
+       run makes none
+     - passes in every bench run of both sign-off runs of the clean run of
+       ba1f645; judged only in the runs that steal
    * - DR-06
      - With synchronous reset and a clock gate closed, a gated group keeps
        its value through reset.  A lane enable keeps 0x3 instead of 0xF, or a
@@ -79,7 +82,9 @@ added DR-20 to DR-22.
      - Every clock gate is open while its domain's reset is asserted.
      - +test=both_resets from a random start state, four-state simulation
        after reset
-     - both_resets passes; the four-state simulation script is planned
+     - passes: both_resets in the bench; four-state-rtl and four-state-top
+       in the clean run of ba1f645 (no control output unknown over 2,400
+       core cycles after reset)
    * - DR-07
      - A core reset alone clears the core half of a register-write toggle
        handshake, so the next write is acknowledged and lost, or a phantom
@@ -122,7 +127,9 @@ added DR-20 to DR-22.
        core_clk pin is fixed at the foot of the channel and the port
        registers are balanced to the mean.
      - top sign-off port-budget and clock checks
-     - planned
+     - fails in top-route-8 (clean run of ba1f645) on one register:
+       ``u_egress.result_sent`` 93.8 ps from the mean at SS against
+       62.5 ps; every port budget passes
    * - DR-11
      - With stale status, the arbiter grants a split on a walker at node 14
        of 32.  The victim is at node 17 at grant time and replies no-work,
@@ -175,7 +182,8 @@ added DR-20 to DR-22.
      - minor
      - The scan ports are listed as inserted.
      - sign-off equivalence at both levels
-     - planned; scan ports are listed as inserted in both sign-off configurations
+     - passes: sign-off equivalence at both levels in the clean run of
+       ba1f645, with the scan ports listed as inserted
    * - DR-18
      - The loop budget left out the 5% OCV.
      - minor
@@ -224,3 +232,44 @@ added DR-20 to DR-22.
      - +test=workload
      - passes, bench on RTL: 1.0000 probes and 1.00000 results per cycle,
        backlog growth 0.00
+   * - DR-23
+     - The lane's Liberty view, from the model writer, leaves out the 5%
+       derates and takes every pin at an ideal edge.  The top passed
+       ``u_reg_core.ctl_enable[1]`` to ``u_lane1/ctl_enable_q`` at +21.6 ps,
+       and flat timing read -3.7 ps (top-route-7).
+     - serious
+     - The view's boundary arcs are timed again in the lane's database with
+       the derates, over data and clock transitions and loads, with 3 ps of
+       margin (Riobamba-JPB specification, section 9.3).
+     - flat timing's comparison of every lane port group with the view
+     - passes, top-route-8 (clean run of ba1f645): every group 0.8 to
+       4.5 ps lower through the view than flat
+   * - DR-24
+     - Flat timing counts the top's port budgets from a clock reference
+       that the lanes' registers pull earlier, so probe inputs at the top's
+       35 ps hold target read -0.5 ps flat (top-route-7).
+     - serious
+     - The route stage derives the target of input-port paths from the two
+       references at FF (section 9.4), 38.2 ps in top-route-8, and searches
+       port paths apart from register paths.
+     - flat timing, func and shift at FF
+     - passes, top-route-8: flat hold +5.1 ps, inside a lane
+   * - DR-25
+     - The GDS writer puts the time of writing in each file, so a rebuilt
+       lane GDS differs from the signed-off one and the top's levels check
+       needs the lane's sign-off again.
+     - minor
+     - GDS is written with zero dates.
+     - two builds from one database compared with ``cmp`` (route record,
+       section 14); levels check of the top
+     - passes: both levels byte-identical; levels passes in top-route-8
+   * - DR-26
+     - OpenSTA passes no clock edge through an ICG whose test enable is
+       held at 1, so flat timing left every gated register untimed in
+       shift.
+     - serious
+     - Flat timing reads run-time copies of the sequential libraries
+       without the condition on the ICG clock arc.
+     - flat timing in shift
+     - passes, top-route-8: shift hold +5.1 ps at FF (it read -0.5 ps on
+       top-route-7 once the gated registers were timed)

@@ -21,3 +21,4 @@ top-route-3,jpb,GDS (own extraction),-8.9,-8.9,-2.6,0,0,44537,f0ac2b5
 top-route-5,jpb,GDS (own extraction),+14.1,0,+5.5,0,0,44583,d69c58f
 top-route-6,jpb,GDS (own extraction),+21.5,0,-14.1,0,0,44571,5e723ce
 top-route-7,jpb,GDS (own extraction),+21.6,0,+13.0,0,0,44579,e2bfbb2
+top-route-8,jpb,GDS (own extraction; sign-off FAIL on port skew),+30.4,0,+15.0,0,0,43905,ba1f645

@@ -10,32 +10,30 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-7)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-8)](runs/jpb_route.png)
 
-The sign-off command passes both levels: the lane (lane-route-5) and the
-top (top-route-7) each end in SIGNOFF PASS. The design is **not signed
-off** yet, because flat timing, one of the project's own scripts, still
-fails, and because no single `make signoff` has yet given both verdicts.
-One `make signoff` from a clean
-checkout of commit fcf32d3 with an empty build folder took both levels
-from RTL to GDS and the hand-off views, ran the sign-off command on each
-and then the project's own scripts, in 3 h 05 min at 8 threads; its top
-was top-route-6, which missed hold. top-route-7 changes only the top's
-detailed-route stage, which now ends with delay cells for hold. It was
-built from that run's global-route database and taken on by `make
-handoff`, and both levels' sign-off was run again on it. The RTL is frozen
-(section below). The flat timing miss stands in `signoff/pending` with
-its figure and cause, and the run records in `runs/` give the details.
+The design is **not signed off**. One `make signoff` from a clean checkout
+of commit ba1f645 with an empty build folder (route record, section 16)
+rebuilt the lane byte for byte (lane-route-5) and built the top as
+top-route-8. The lane ends in SIGNOFF PASS (27 checks). The top passes
+slack at every mode and corner (setup +30.4 ps, hold +15.0 ps), DRC, LVS,
+IR drop, levels and its goals, and fails on one check: the port skew of
+one register, `u_egress.result_sent`, whose clock comes 93.8 ps after the
+mean of the port registers at SS against 62.5 ps. Every project script
+passes on that run: flat timing in both modes at both corners (setup
++17.0 ps, hold +5.1 ps), the comparison of each lane port group with the
+lane's Liberty view, scan shift at both levels, four-state on RTL and the
+top's netlist, and the floorplan check with its fault run. To fit the
+session, the run's last steps were run as the same make targets in the
+same build folder, side by side, and the lane's sign-off beside the top's
+routing; the record gives each step. The port-skew miss stands in
+`signoff/pending` with its figure and cause. The RTL is frozen (section
+below).
 
 Open items of the work so far:
 
-- Flat timing of top-route-7 with lane-route-5 misses setup by 3.7 ps at
-  SS, from `u_reg_core.ctl_enable[1]` into `u_lane1/ctl_enable_q`, 25 ps
-  worse flat than with the lane's view, and hold by 0.5 ps at FF in func
-  on three probe data inputs into `u_ingress.port_data`, whose budgets
-  count from a mean clock arrival that includes the lanes' registers in the
-  flat design. Shift mode passes flat. 937 drivers are unannotated, all
-  without a net or a load.
+- The top's port skew (above): the register sits 94.8 ps of repeater
+  behind its leaf buffer in the east band. Not yet repaired.
 - The default draw of mutants leaves no survivor at either level, now that
   the testbench checks node bank rotation, the retire read and the first
   read of donated work through result timing. The draw of `--seed 2`
@@ -49,9 +47,13 @@ Open items of the work so far:
   mutants at both levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
-- The GDS files are now written without dates, so a rebuild from the same
-  database is byte-identical (route record, section 14). Neither level's
-  sign-off has been run yet on the GDS of the new writer.
+- Commits after ba1f645 add the hand-off SDC and its check, the scan chain
+  description, the cell record's run and commit columns, a back-to-back
+  register step in `+test=registers` and documents. They were run on the
+  builds named in their records, not in a clean `make signoff`.
+- The steal arbiter's service order and victim choice, the reorder banks'
+  rotation and the old word on a reorder-buffer collision are not checked
+  by any run (Riobamba-JPB interface, section 6).
 
 ## RTL freeze
 
@@ -81,20 +83,21 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass on RTL with the timing checks; on the lane's gate netlist before them | `signoff` bench, c68d4e9; gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 17 of 20; lane 27 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, c68d4e9 (run record "Testbench mutants at both levels") |
 | coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, c68d4e9 |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 |
-| top setup and hold | >= 0 | setup +21.6 ps, hold +13.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-7 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-7 |
-| top flat timing | >= 0 | setup -3.7 ps (func, SS), hold -0.5 ps (func, FF); shift passes; lane internal hold 5.5 ps at worst | `make flat-timing`, top-route-7 with lane-route-5 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 in the clean run of ba1f645 |
+| top setup and hold | >= 0 | setup +30.4 ps, hold +15.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-8 (clean run of ba1f645) |
+| top port skew | <= 62.5 ps | 93.8 ps at SS on `u_egress.result_sent`, 1 of 135 port registers over: **fails** | top sign-off, top-route-8 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-8 |
+| top flat timing | >= 0 | setup +17.0 ps (func, SS), hold +5.1 ps (func and shift, FF, inside `u_lane3`); every lane port group 0.8 to 4.5 ps lower through the lane's view than flat | `make flat-timing`, top-route-8 with lane-route-5 |
 | lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, lane-route-5 |
 | lane routing, DRC, LVS | clean | clean | lane sign-off, lane-route-5 |
 | lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-5 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 4.9% of 20,926 (top-route-7); none sequential or in the clock tree at either level | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 5.0% of 20,867 (top-route-8); none sequential or in the clock tree at either level | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-7 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-7); both levels' chains as in their scan chain descriptions | `make scan-shift-* four-state-*` |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-8 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-8); both levels' chains as in their scan chain descriptions | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
