@@ -60,6 +60,18 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/jpb.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/jpb
 
+# The release bars (nothing may be open) on a build that make signoff has
+# judged, each level into a folder of its own; make -j2 release runs both.
+RELEASE_OUT := $(BUILD)/signoff-release
+.PHONY: release release-lane release-top
+release: release-lane release-top
+
+release-lane:
+	signoff run signoff/jpb_lane.toml --release -j $(THREADS) --out $(RELEASE_OUT)/jpb_lane
+
+release-top:
+	signoff run signoff/jpb.toml --release -j $(THREADS) --out $(RELEASE_OUT)/jpb
+
 check-floorplan-final: $(BUILD)/jpb_lane/final.odb $(BUILD)/jpb/final.odb
 	$(CHECK_FLOORPLAN) jpb_lane $(BUILD)/jpb_lane/final.odb
 	$(CHECK_FLOORPLAN) jpb $(BUILD)/jpb/final.odb

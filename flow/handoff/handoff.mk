@@ -98,3 +98,16 @@ check-handoff-sdc-fault:
 	cat $(HANDOFF_FAULT)/unmatched/verdict.txt
 	grep -q 'SDC: Warning.*sts_levels' $(HANDOFF_FAULT)/unmatched/verdict.txt
 	@echo "check-handoff-sdc-fault: the check failed on the late port delay and on the unmatched port, as expected"
+
+# ---------------------------------------------------------------- integration figures
+# The figures section of the integration notes (doc/integration_figures.rst),
+# written from one build after sign-off and the hand-off SDC check, and
+# committed with the run names and the commit of that build.
+INTEGRATION_RUN      ?= $(RUN_NAME)
+INTEGRATION_LANE_RUN ?= $(RUN_NAME)
+
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) flow/handoff/integration_figures.py --build $(BUILD) --signoff $(SIGNOFF_OUT) \
+	  --run $(INTEGRATION_RUN) --lane-run $(INTEGRATION_LANE_RUN) --commit $(RUN_COMMIT) \
+	  --out doc/integration_figures.rst

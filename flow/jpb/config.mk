@@ -91,6 +91,14 @@ export CTS_LEAF_REACH     = 40
 export CTS_REACH_SINKS    = 12
 # a leaf still spread over more than the reach is split, not moved (cts.tcl)
 export CTS_SPREAD_SPLIT   = 1
+# A register on a port path more than this from its clock's mean arrival
+# (placement parasitics) gets a leaf of its own on the tree net that suits
+# it best (clock_repair.tcl, port registers). Sign-off allows 62.5 ps on the
+# routed layout; the placement estimate put u_egress.result_sent 108 ps off
+# the mean where sign-off measured 93.8 ps (top-route-8).
+export CLOCK_PORT_SKEW    = 40
+# nets tried for each such register, the best ranked first (clock_repair.tcl)
+export CLOCK_PORT_TRIES   = 4
 # the ECO's hold target (eco.tcl): flat timing read hold 10.9 ps below the
 # top's own figure in top-route-5
 export ECO_HOLD_TARGET    = 15

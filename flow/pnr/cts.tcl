@@ -195,6 +195,190 @@ proc is_register_clock {term} {
     && [string match "*DF*" [[[$term getInst] getMaster] getName]]}]
 }
 
+# ---------------------------------------------------------------- repeater leaves
+# The builder's wire repair (-repair_clock_nets) cuts a long leaf net with
+# a repeater (wire*), so the registers behind it are clocked one buffer
+# later than the rest of their tree; the far-sink moves below then keep
+# them at that depth. In top-route-8, wire5613 hung behind the leaf buffer
+# clkbuf_4_11_0_core_clk_regs in the middle of the die, next to eleven
+# registers of the east band 186 um away, and u_egress.result_sent, on a
+# port path, was clocked 93.8 ps after the mean of the port registers at
+# SS (94.8 ps in the repeater and its wire), against 62.5 ps (clocks check).
+# Every register behind such a repeater is hung at the leaf level again:
+# on the nearest leaf buffer of that level and root within CTS_LEAF_REACH
+# um that drives fewer than CTS_REACH_SINKS registers, or else, in groups
+# of at most CTS_LEAF_REACH um span, on a copy of the leaf buffer above the
+# repeater at the group's centre, driven from the input net of the leaf of
+# that level whose driver stands nearest. Repeaters, and then buffers,
+# left without a load (dummy loads aside) are removed with their nets.
+# The lanes' trees have no such repeater, so there this step does nothing.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  return [expr {$inst ne "" && [string match "wire*" [$inst getName]] \
+    && [string match "BUF*" [[$inst getMaster] getName]]}]
+}
+
+if {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""} {
+  set rep_reach [expr {round($::env(CTS_LEAF_REACH) * $micron)}]
+  # leaves of the tree: nets with register clock pins driven by a buffer
+  # that is not a repeater, by (root, depth)
+  set level_leaves [dict create]
+  set repeater_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal] && [is_register_clock $term]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    if {[is_repeater $driver]} {
+      lappend repeater_nets $net
+    } else {
+      lassign [$driver getLocation] dx dy
+      set input [[$driver findITerm A] getNet]
+      dict lappend level_leaves [leaf_root $net] [list $net $driver $dx $dy $input $registers]
+    }
+  }
+  set rehung 0
+  set rep_copies 0
+  set rep_index 0
+  set removed 0
+  foreach net $repeater_nets {
+    # the leaf buffer above the chain of repeaters
+    set tree_buffer [net_driver $net]
+    while {[is_repeater $tree_buffer]} {
+      set tree_buffer [net_driver [[$tree_buffer findITerm A] getNet]]
+    }
+    if {$tree_buffer eq "" || ![string match "BUF*" [[$tree_buffer getMaster] getName]]} {
+      puts "cts: registers of [$net getName] stay behind their repeater (no leaf buffer above it)"
+      continue
+    }
+    set level [leaf_root [[$tree_buffer findITerm Y] getNet]]
+    set leaves [expr {[dict exists $level_leaves $level] ? [dict get $level_leaves $level] : {}}]
+    set left {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || ![is_register_clock $term]} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] sx sy
+      set best -1
+      set best_distance [expr {$rep_reach + 1}]
+      set index 0
+      foreach leaf $leaves {
+        lassign $leaf lnet ldriver lx ly linput lcount
+        set d [expr {abs($sx - $lx) + abs($sy - $ly)}]
+        if {$lcount < $::env(CTS_REACH_SINKS) && $d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      if {$best < 0} {
+        lappend left [list [[$term getInst] getName] $sx $sy $term]
+        continue
+      }
+      set leaf [lindex $leaves $best]
+      $term disconnect
+      $term connect [lindex $leaf 0]
+      set leaves [lreplace $leaves $best $best [lreplace $leaf 5 5 [expr {[lindex $leaf 5] + 1}]]]
+      puts "cts: [[$term getInst] getName] from behind repeater [[net_driver $net] getName]\
+        to leaf [[lindex $leaf 0] getName] ([format %.1f [expr {double($best_distance) / $micron}]] um)"
+      incr rehung
+    }
+    if {[llength $left] > 0} {
+      foreach part [split_sinks $left [llength $left] $rep_reach] {
+        set px 0
+        set py 0
+        foreach sink $part {
+          set px [expr {$px + [lindex $sink 1]}]
+          set py [expr {$py + [lindex $sink 2]}]
+        }
+        set px [expr {$px / [llength $part]}]
+        set py [expr {$py / [llength $part]}]
+        set best_input [[$tree_buffer findITerm A] getNet]
+        set best_distance ""
+        foreach leaf $leaves {
+          set input_driver [net_driver [lindex $leaf 4]]
+          if {$input_driver eq ""} {
+            continue
+          }
+          lassign [$input_driver getLocation] ix iy
+          set d [expr {abs($ix - $px) + abs($iy - $py)}]
+          if {$best_distance eq "" || $d < $best_distance} {
+            set best_distance $d
+            set best_input [lindex $leaf 4]
+          }
+        }
+        incr rep_index
+        set copy [odb::dbInst_create $block [$tree_buffer getMaster] "[$tree_buffer getName]_rep$rep_index"]
+        set part_net [odb::dbNet_create $block "[[[$tree_buffer findITerm Y] getNet] getName]_rep$rep_index"]
+        $part_net setSigType CLOCK
+        [$copy findITerm A] connect $best_input
+        [$copy findITerm Y] connect $part_net
+        foreach sink $part {
+          set term [lindex $sink 3]
+          $term disconnect
+          $term connect $part_net
+        }
+        $copy setLocation $px $py
+        $copy setPlacementStatus PLACED
+        puts "cts: [llength $part] registers from behind repeater [[net_driver $net] getName]\
+          on [$copy getName], driven from [$best_input getName]"
+        incr rep_copies
+      }
+    }
+    # remove repeaters and buffers left without a load, walking up
+    set driver [net_driver $net]
+    while {$driver ne "" && [string match "BUF*" [[$driver getMaster] getName]]} {
+      set out [[$driver findITerm Y] getNet]
+      set loads {}
+      set dummies {}
+      foreach term [$out getITerms] {
+        if {[$term isOutputSignal]} {
+          continue
+        }
+        if {[string match "clkload*" [[$term getInst] getName]]} {
+          lappend dummies [$term getInst]
+        } else {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] > 0 || [llength [$out getBTerms]] > 0} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      puts "cts: [$driver getName] removed with [llength $dummies] dummy loads (no load left)"
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $out
+      incr removed
+      set driver [net_driver $input]
+    }
+  }
+  puts "cts: $rehung registers from behind clock repeaters on leaves of the tree level,\
+    $rep_copies leaf buffer copies added, $removed buffers without load removed"
+}
+
 set reach_set [expr {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""}]
 if {$reach_set} {
   set reach [expr {round($::env(CTS_LEAF_REACH) * $micron)}]
