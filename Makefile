@@ -16,6 +16,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include tests/tests.mk
+include tests/formal/formal.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command.  Each step stops the run on a failure.

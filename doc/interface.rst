@@ -340,7 +340,8 @@ outcome differs.  The assertions are active in every run.
        bank wait for a later cycle.
      - every run with steals: RTL assertion that the first read issues.
        ``+test=split``: a lone split takes equally long whatever bank the
-       second half starts in.
+       second half starts in, also when the thief is walking a chain in
+       that bank.
    * - walkers of one lane on one node bank
      - Rotating priority.  A waiting walker is passed over at most
        ``WALKERS`` - 1 times.
@@ -391,7 +392,9 @@ The testbench sees only the ports of the top, so its own output cannot show
 that a run reaches a case inside the block.  Counters on the internal
 signals, in a copy of the testbench that is not kept, found each case inside
 the block in the runs named.  The load barrier and walkers on one node bank
-were not counted, because the checks of those rows force them.  The two
+were not counted, because the checks of those rows force them.  In
+``+test=split``, a donated first read met a walk of the thief in its bank
+64 times, in every lane and bank at each of the four priority phases.  The two
 halves of one tag met in one cycle 19 times in ``+test=split``, and an entry
 grant found no entry left only once in each of ``+test=lanes`` and
 ``+test=cfg_reset``.

@@ -646,7 +646,9 @@ are listed in the following table.
    +test=directed      probes before any load, hits, misses, empty buckets, length-1 chains,
                        back-to-back hits and matches on a chain's last node
    +test=split         long chains with idle lanes, so chains split, and tag reuse, then lone
-                       splits whose latency must not depend on the bank of the second half
+                       splits whose latency must not depend on the bank of the second half,
+                       splits at the single offer cycle of 10-node walks, and donations to a
+                       thief that is walking in the bank of the donated head
    +test=steal_queue   queued-work steals at queue thresholds 8, 0 and 255
    +test=rob_conflict  result back-pressure while results meet on reorder banks, lone probes
                        through one lane, whose latency must not depend on the reorder bank
@@ -753,6 +755,9 @@ The project's own scripts cover what ``signoff`` does not measure:
 * the floorplan and scan targets (utilization, keep-out, pin sides, macro
   orientation, chains, routing layers), checked in CI on the placed design
 * the approved cell list and the banned and SLVT counts at each level
+* a proof (SymbiYosys, k-induction) that a walker reserved for a steal is
+  idle and that no walking walker has the last read of its walk in flight,
+  with the lane's macros read as free inputs; outside CI
 
 15. Measured results
 ====================

@@ -1417,6 +1417,169 @@ module jpb_tb;
     reg_write(ADDR_LANE_ENABLE, 32'hF);
   endtask
 
+  // A chain at addresses base + position, with the nodes before the midpoint
+  // in bank first, the midpoint node in bank middle and the rest in bank last.
+  task automatic put_chain(input logic [7:0] bucket, input int length, input logic [7:0] base,
+                           input logic [1:0] first, input logic [1:0] middle, input logic [1:0] last,
+                           output logic [31:0] miss_key);
+    logic [31:0] inverse;
+    logic [9:0]  pointer [32];
+    logic [1:0]  bank;
+    beat_t       beat;
+    inverse = hash_inverse();
+    for (int position = 0; position < length; position++) begin
+      bank = (position < length / 2) ? first : (position == length / 2) ? middle : last;
+      pointer[position] = {bank, 8'(base + position)};
+    end
+    for (int position = 0; position < length; position++) begin
+      beat.user = {KIND_NODE, pointer[position]};
+      beat.data = {2'b0, pointer[(position + 1) % length], 20'($urandom()), {bucket, 24'(position)} * inverse};
+      source_q.push_back(beat);
+    end
+    beat.user = {KIND_DIR, 2'($urandom()), bucket};
+    beat.data = {$urandom(), 1'b0, 11'(length), (length == 0) ? 10'd0 : pointer[length / 2],
+                 (length == 0) ? 10'd0 : pointer[0]};
+    source_q.push_back(beat);
+    miss_key = {bucket, 24'hFF_FFFF} * inverse;
+  endtask
+
+  // chains of the offer checks
+  logic [31:0] empty_key;
+  logic [31:0] short_keys [2];
+  logic [31:0] ten_key;
+  logic [31:0] busy_keys [4];
+  logic [31:0] filler_keys [4];
+  logic [31:0] far_keys [4][2];
+
+  // Bank b holds a 16-node walk (busy), and two 24-node chains whose second
+  // half starts in bank b or in bank b + 2 and goes on in bank b + 1.
+  task automatic load_offer_chains();
+    logic [1:0] bank;
+    put_chain(8'hD0, 0, 8'd0, 2'd0, 2'd0, 2'd0, empty_key);
+    put_chain(8'hD1, 9, 8'd100, 2'd0, 2'd0, 2'd0, short_keys[0]);
+    put_chain(8'hD2, 9, 8'd100, 2'd1, 2'd1, 2'd1, short_keys[1]);
+    put_chain(8'hD3, 10, 8'd100, 2'd2, 2'd3, 2'd3, ten_key);
+    for (int index = 0; index < 4; index++) begin
+      bank = 2'(index);
+      put_chain(8'hC0 + 8'(index), 16, 8'd128, bank, bank, bank, busy_keys[index]);
+      put_chain(8'hC4 + 8'(index), 9, 8'd112, bank + 2'd3, bank + 2'd3, bank + 2'd3, filler_keys[index]);
+      put_chain(8'hC8 + 8'(index), 24, 8'd144, bank + 2'd1, bank, bank + 2'd1, far_keys[index][0]);
+      put_chain(8'hCC + 8'(index), 24, 8'd168, bank + 2'd1, bank + 2'd2, bank + 2'd1, far_keys[index][1]);
+    end
+    drain("offer chains");
+  endtask
+
+  // Misses alone make NODE_READ_COUNT exact, and STEAL_COUNT must move by the
+  // donations expected since the last mark.
+  logic [31:0] marked_steals;
+  logic [31:0] marked_reads;
+  longint      marked_lengths;
+
+  task automatic mark_counts();
+    core_cycles(40);
+    reg_read(ADDR_STEAL_COUNT, marked_steals);
+    reg_read(ADDR_NODE_READ_COUNT, marked_reads);
+    marked_lengths = length_sum_since_reset;
+  endtask
+
+  task automatic check_counts(input string what, input int fewest, input int most);
+    logic [31:0] steals;
+    logic [31:0] reads;
+    core_cycles(40);
+    reg_read(ADDR_STEAL_COUNT, steals);
+    reg_read(ADDR_NODE_READ_COUNT, reads);
+    if (longint'(reads - marked_reads) != length_sum_since_reset - marked_lengths)
+      fail($sformatf("%s: %0d node reads for misses of %0d nodes in all, with %0d donations", what,
+                     reads - marked_reads, length_sum_since_reset - marked_lengths, steals - marked_steals));
+    if (int'(steals - marked_steals) < fewest || int'(steals - marked_steals) > most)
+      fail($sformatf("%s: %0d donations, expected %0d to %0d", what, steals - marked_steals, fewest, most));
+    marked_steals = steals;
+    marked_reads = reads;
+    marked_lengths = length_sum_since_reset;
+  endtask
+
+  // A 10-node walk meets the offer rule only after its first read, so a split
+  // of it is granted three cycles later with node m - 1 = 4 as the next read,
+  // and the first half must stop after that node.  The victim takes none, one
+  // or two short walks first, which are never offered and are past their
+  // midpoint by the grant, so that the 10-node walk lands on each walker.  The
+  // other lane idles from a point that moves by one cycle in each trial, so
+  // that some of its requests meet the single offer cycle.
+  task automatic check_last_offer();
+    logic [3:0] pairs [2];
+    pairs = '{4'h3, 4'hC};
+    reg_write(ADDR_QUEUE_THRESHOLD, 255);
+    reg_write(ADDR_CHAIN_THRESHOLD, 5);
+    foreach (pairs[pair]) begin
+      reg_write(ADDR_LANE_ENABLE, {28'b0, pairs[pair]});
+      for (int shorts = 0; shorts < 3; shorts++) begin
+        mark_counts();
+        for (int lead = 0; lead < 12; lead++) begin
+          for (int turn = 0; turn < 2; turn++) begin
+            repeat (4)
+              send_probe(empty_key);
+            for (int index = 0; index < 2; index++) begin
+              send_probe((index < shorts) ? short_keys[index] : empty_key);
+              send_probe(empty_key);
+            end
+            while (source_q.size() != 0)
+              @(core_sample);
+            core_cycles(lead);
+            send_probe(ten_key);
+            drain("split at the last offer");
+          end
+        end
+        check_counts($sformatf("lanes %01x, 10-node walks behind %0d short ones", pairs[pair], shorts), 1, 24);
+      end
+    end
+  endtask
+
+  // The thief is walking a 16-node chain in node bank b when the second half
+  // of a 24-node chain reaches it, so the donation loads its next walker.  The
+  // half starts in bank b or in bank b + 2.  Either way its first read is
+  // granted in the load cycle, so the lone split takes equally long.  The
+  // busy walk is below the chain threshold and retires first.  The victim
+  // takes a short walk first, so that its second walker offers the 24-node
+  // walk.  The offer stands for eight cycles, so every trial donates once.
+  // Priority among the four walkers of a bank rotates every cycle, so each
+  // trial is started in each of four consecutive cycles.
+  task automatic check_donated_first_read();
+    logic [3:0] pairs [2];
+    longint     latency [2];
+    pairs = '{4'h3, 4'hC};
+    reg_write(ADDR_QUEUE_THRESHOLD, 255);
+    reg_write(ADDR_CHAIN_THRESHOLD, 12);
+    foreach (pairs[pair]) begin
+      reg_write(ADDR_LANE_ENABLE, {28'b0, pairs[pair]});
+      mark_counts();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int turn = 0; turn < 2; turn++) begin
+          for (int phase = 0; phase < 4; phase++) begin
+            for (int head = 0; head < 2; head++) begin
+              core_cycles(1);
+              while (core_cycle % 4 != phase)
+                @(core_sample);
+              repeat (3)
+                send_probe(empty_key);
+              send_probe(filler_keys[bank]);
+              send_probe(busy_keys[bank]);
+              send_probe(far_keys[bank][head]);
+              drain("donated first read");
+              latency[head] = result_latency;
+            end
+            if (latency[0] != latency[1])
+              fail($sformatf("lanes %01x, turn %0d, phase %0d: donated half from node bank %0d took %0d cycles, from bank %0d %0d",
+                             pairs[pair], turn, phase, bank, latency[0], (bank + 2) % 4, latency[1]));
+          end
+
+          // the other lane of the pair becomes the thief
+          send_probe(empty_key);
+        end
+      end
+      check_counts($sformatf("lanes %01x, thief walking", pairs[pair]), 64, 64);
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1702,6 +1865,12 @@ module jpb_tb;
     $display("split: %0d donations in the first phase", steals_seen);
     check_each_lane();
     check_steal_by_bank();
+    load_offer_chains();
+    check_last_offer();
+    check_donated_first_read();
+    reg_write(ADDR_QUEUE_THRESHOLD, 8);
+    reg_write(ADDR_CHAIN_THRESHOLD, 4);
+    reg_write(ADDR_LANE_ENABLE, 32'hF);
   endtask
 
   // One long miss of a power-of-two chain at a time, with the queue level
