@@ -13,67 +13,146 @@ first read in node bank 3) and lane #102 (bank 0 arbiter held at its reset
 order). Each breaks a rule that the specification states, so none of them
 is a free choice, and each is now caught by a check of the testbench.
 
+The draw of ``--seed 2`` then left eight survivors that were not free
+choices. Two further checks of ``+test=split`` catch four of them (top #90
+and #101, lane #0 and #15). A proof shows that three more (lane #17, #96 and
+#99) change no signal of the lane, although the sign-off command still
+counts them. Lane #105 is open, because it shows only at a lane pin that the
+testbench cannot see.
+
 1. Testbench checks
 ===================
 
-The testbench sees only the ports, so the three new checks judge result
-timing. They are listed in the following table. The rules come from
-Riobamba-JPB specification, sections 3.1, 6.2 and 7, and Riobamba-JPB
-interface, section 7.3.
+The testbench sees only the ports, so its checks judge result timing and
+the counters. They are listed in the following table.
 
-.. table:: Timing checks of the testbench
+.. table:: Timing and counter checks of the testbench
 
-   =============  ============  ==============================================================
-   check          run           rule
-   =============  ============  ==============================================================
-   bank rotation  lanes         Each lane alone takes 32 walks of a 16-node chain in one node
-                                bank, for every lane and bank.  A walker is passed over at most
-                                three times, so results leave at most 4 x 16 + 32 = 96 cycles
-                                apart.  The RTL gives 61.
-   lone latency   rob_conflict  24 lone probes through lane 0.  A tag written while retire
-                                waits on it retires in the next cycle in every bank, so every
-                                lone result takes the same time (36 cycles).
-   steal by bank  split         Lone probes on 24-node chains whose second half lies in node
-                                bank 0 to 3, with lanes 0 and 1 and then lanes 2 and 3
-                                enabled, after idle gaps of 0 to 7 cycles.  An uncontended
-                                steal completes six cycles after the request whatever bank
-                                holds the donated head, so the time must not depend on the
-                                bank.  It depends only on the gap and on which lane is the
-                                victim.
-   =============  ============  ==============================================================
+   ===================  ============  ==============================================================
+   check                run           rule
+   ===================  ============  ==============================================================
+   bank rotation        lanes         Each lane alone takes 32 walks of a 16-node chain in one node
+                                      bank, for every lane and bank.  A walker is passed over at most
+                                      three times, so results leave at most 4 x 16 + 32 = 96 cycles
+                                      apart.  The RTL gives 61.
+   lone latency         rob_conflict  24 lone probes through lane 0.  A tag written while retire
+                                      waits on it retires in the next cycle in every bank, so every
+                                      lone result takes the same time (36 cycles).
+   steal by bank        split         Lone probes on 24-node chains whose second half lies in node
+                                      bank 0 to 3, with lanes 0 and 1 and then lanes 2 and 3
+                                      enabled, after idle gaps of 0 to 7 cycles.  An uncontended
+                                      steal completes six cycles after the request whatever bank
+                                      holds the donated head, so the time must not depend on the
+                                      bank.  It depends only on the gap and on which lane is the
+                                      victim.
+   last offer           split         Lone 10-node long misses, with lanes 0 and 1 and then lanes 2
+                                      and 3 enabled.  The victim takes none, one or two 9-node walks
+                                      first, and the other lane idles from a point that moves by one
+                                      cycle in each of 24 trials.  A 10-node walk meets the offer
+                                      rule only after its first read, so every split of it is
+                                      granted with node m - 1 = 4 as the next read.  In each batch
+                                      of 24 trials NODE_READ_COUNT must equal the chain lengths, and
+                                      at least one donation must occur.
+   thief walking        split         The thief walks a 16-node chain in node bank b (0 to 3) when
+                                      the second half of a 24-node chain reaches its second walker,
+                                      with the head in bank b or b + 2.  Each trial starts in each
+                                      of four consecutive cycles, since priority among the walkers
+                                      rotates every cycle, and with each lane of the pair as the
+                                      thief.  Both heads must take equally long, and each of the
+                                      64 trials of a pair must donate exactly once.
+   ===================  ============  ==============================================================
 
-The lanes, rob_conflict and split runs also passed with Verilator seeds 2
-to 6, on a form of the testbench that differs only in message text. All
-twelve runs together took 11.6 s in the top's bench check of the default
-draw, against 10.0 s in top-route-7's sign-off.
+The rules of the two new checks are taken from the following sections.
 
-Each new check was seen to fail on its mutant. The failing lines below are
-from the sign-off runs of section 2 (``mutants/runs/NUMBER.log``).
+* Riobamba-JPB interface, section 7.3: a lane advertises a split "when a
+  walker on a whole (not second-half) walk of length L, having issued i node
+  reads, has i + 4 <= floor(L / 2)", and for a split grant the victim's
+  walker "stops after node m - 1 and reports its result as the first half".
+  With the NODE_READ_COUNT register of section 4.2, the two halves of a
+  missing chain must read each of its nodes once between them.
+* Riobamba-JPB specification, section 6.1: "The margins keep the advertised
+  work in place over the three cycles from status to grant."  A 24-node walk
+  is offered for eight cycles, longer than an idle thief's request and
+  no-work reply take, so every trial must donate once.
+* Riobamba-JPB interface, section 7.3: "Donated work loads the reserved
+  walker in the next cycle, which issues its first node read in that
+  cycle", and section 6, first read of donated work against other walkers
+  on one node bank: "The first read is granted, and requests of the other
+  walkers for that bank wait for a later cycle."  So a donated half takes
+  equally long whether or not its head shares a bank with the thief's walk.
+
+The busy walk of the thief check is below the chain threshold (12), so it
+is never offered, and it retires before the lone split, so the block it
+takes for one cycle does not reach the measured result. Counters on the
+internal signals, in a copy of the testbench that is not kept, found the
+cases: 36 splits at the last offer cycle over the six batches, on walkers
+0, 1 and 2 of every lane, and 64 donated first reads against a walk in their bank, in every
+lane and bank at each of the four priority phases. The split run passed
+with Verilator seeds 2 to 6 as well.
+
+Each check was seen to fail on its mutant. The failing lines below are from
+the sign-off runs of section 3 (``mutants/runs/NUMBER.log``).
 
 .. table:: First failing line of each answered survivor
 
-   ================  ============  ==============================================================
-   mutant            run           line
-   ================  ============  ==============================================================
-   top #8            lanes         lane 2 alone, 32 walks in node bank 0: results 646 cycles
-                                   apart, limit 96
-   top #29           rob_conflict  lone probe 2106 since core reset: result 35 cycles after the
-                                   probe, the first took 36 (each probe whose tag selects bank 1)
-   lane #10          split         lanes 3, gap 0, turn 0: second half in node bank 3 took 44
-                                   cycles, in bank 0 43
-   lane #102         lanes         lane 0 alone, 32 walks in node bank 0: results 464 cycles
-                                   apart, limit 96 (and in each other lane)
-   lane #4 (seed 2)  lanes         lane 0 alone, 32 walks in node bank 2: results 617 cycles
-                                   apart, limit 96 (and in each other lane)
-   ================  ============  ==============================================================
+   ==================  ============  ==============================================================
+   mutant              run           line
+   ==================  ============  ==============================================================
+   top #8              lanes         lane 2 alone, 32 walks in node bank 0: results 646 cycles
+                                     apart, limit 96
+   top #29             rob_conflict  lone probe 2106 since core reset: result 35 cycles after the
+                                     probe, the first took 36 (each probe whose tag selects bank 1)
+   lane #10            split         lanes 3, gap 0, turn 0: second half in node bank 3 took 44
+                                     cycles, in bank 0 43
+   lane #102           lanes         lane 0 alone, 32 walks in node bank 0: results 464 cycles
+                                     apart, limit 96 (and in each other lane)
+   lane #4 (seed 2)    lanes         lane 0 alone, 32 walks in node bank 2: results 617 cycles
+                                     apart, limit 96 (and in each other lane)
+   top #90 (seed 2)    split         lanes 3, 10-node walks behind 2 short ones: 2720 node reads
+                                     for misses of 672 nodes in all, with 6 donations
+   top #101 (seed 2)   split         lanes c, 10-node walks behind 0 short ones: 6384 node reads
+                                     for misses of 240 nodes in all, with 6 donations
+   lane #0 (seed 2)    split         lanes 3, turn 0, phase 1: donated half from node bank 2 took
+                                     46 cycles, from bank 0 43
+   lane #15 (seed 2)   split         lanes 3, thief walking: 0 donations, expected 64 to 64
+   ==================  ============  ==============================================================
 
-2. Results
+2. Proof of the walker read stage
+=================================
+
+``make formal-walker`` proves two invariants of the lane by k-induction in
+SymbiYosys, from a reset on:
+
+* A walker that holds a steal reservation is not active.
+* An active walker never has the last read of its walk in flight
+  (``read_valid`` and ``read_last`` together).
+
+The second follows from the first, because a walker that issues the last
+read of its walk stays active only when donated work loads it in the same
+cycle, and donated work loads only the reserved walker, which neither walks
+nor takes ready work. The proof reads the lane's RTL unchanged through its
+design file, with the macros' read data and every input free in each step,
+``scan_en`` at 0 and the clock gates modelled as latches. The lane's own
+assertions judge the top's answers and are left out. From the invariants,
+the harness also proves the conditions under which the three survivors
+below would change a signal. The proof took 5 s (10 solver steps, five
+``core_clk`` cycles).
+
+``make check-formal-walker-fault`` runs a bounded search on a copy of the
+lane in which a free walker may take ready work while it is reserved. It
+fails as required on the first invariant, at step 19
+(``walker_reads.sv:91``).
+
+The sign-off command's own proof of each mutant stays undecided within its
+minute, so the three mutants remain survivors in its figures.
+
+3. Results
 ==========
 
-Both levels were run with the default draw and with ``--seed 2`` on commit
-c68d4e9. The figures are given in the following table, with the draw of
-top-route-7's sign-off (default seed) and a run of ``--seed 2`` on the
-testbench before the checks (commit 2d9c622) for comparison.
+Both levels were run with the default draw and with ``--seed 2``. The
+figures are given in the following table. The rows "before" of 25b5cf5 are
+the testbench without the two new checks, and 79a95bc is the commit that
+adds them. Earlier rows are kept for comparison.
 
 .. table:: Mutants caught
 
@@ -82,19 +161,25 @@ testbench before the checks (commit 2d9c622) for comparison.
    =====  =======  ========================  ===============  ===============  ==========
    top    default  before (top-route-7)      28               20               2
    top    default  with the checks, c68d4e9  30               20               0
+   top    default  before, 25b5cf5           30               20               0
+   top    default  new checks, 79a95bc       30               20               0
    top    2        before, 2d9c622           29               17               4
    top    2        with the checks, c68d4e9  29               17               4
+   top    2        before, 25b5cf5           29               17               4
+   top    2        new checks, 79a95bc       29               19               2
    lane   default  before (top-route-7)      29               19               2
    lane   default  with the checks, c68d4e9  30               20               0
+   lane   default  before, 25b5cf5           30               20               0
+   lane   default  new checks, 79a95bc       30               20               0
    lane   2        before, 2d9c622           26               17               7
    lane   2        with the checks, c68d4e9  27               17               6
+   lane   2        before, 25b5cf5           27               17               6
+   lane   2        new checks, 79a95bc       29               17               4
    =====  =======  ========================  ===============  ===============  ==========
 
-The survivors of ``--seed 2`` with the checks are listed below with what
-each changes, read from the RTL. Two change only what the specification
-leaves free, and the specification now says so (sections 4 and 12). The
-rest are open, because no run makes their case yet or because their case
-reads as unreachable without a proof.
+The survivors of ``--seed 2`` on 79a95bc are listed below with what each
+changes, read from the RTL. Two change only what the specification leaves
+free, and the specification says so (sections 4 and 12).
 
 * Top #11, ``rtl/top/jpb_result_stage.sv:38``, ``!rst_n`` stuck at 1 in the
   clock gate enable of result stage 1.  The gate stays open.  The data
@@ -104,61 +189,78 @@ reads as unreachable without a proof.
   inverted.  The write crossbar's first place goes to lanes 1, 0, 3, 2
   instead of 0, 1, 2, 3.  Each lane is still first once in every four
   cycles, and the order is free.  Kept as a survivor.
-* Top #90 and #101, ``rtl/lane/jpb_lane_walker.sv:160``,
-  ``before_middle == 1`` stuck at 0 (``u_lane1`` walker 2) and its constant
-  inverted (``u_lane3`` walker 0).  A split grant that finds its walker one
-  read before the midpoint no longer ends the first half, and the walker
-  reads on past the chain's length.  No run makes a split in the last cycle
-  of an offer.  A form of the split check with 8-node chains, tried on the
-  RTL and on these two mutants, made no split there either and was not
-  kept.  Open.
-* Lane #0, ``rtl/lane/jpb_lane_walker.sv:352``, ``first_bank`` of walker 1
-  stuck at 0.  The first read of donated work in walker 1 is not given its
-  bank, so another walker of the thief can delay it.  The interface
-  description requires that read in the load cycle (section 7.3), but the
-  lone splits of the split run leave the thief no other walk.  Open.
-* Lane #15, ``rtl/lane/jpb_lane_walker.sv:357``, ``active`` stuck at 0 in
-  the offer of walker 1.  A long walk on walker 1 is never offered for a
-  split.  Results stay right and only the steals change, against the offer
-  rule of the interface description (section 7.3).  Open.
 * Lane #17, ``rtl/lane/jpb_lane_walker.sv:265``, ``~read_last`` stuck at 1
-  in ``compare_half``.  A split that met a walk's last read would label that
-  read a first half.  The victim splits only a walk that has not read its
-  midpoint node, so the case reads as unreachable.  Not proved, open.
+  in ``compare_half`` of walker 1.  The label differs only for a split that
+  meets the last read of a walk in flight.  A split needs an active walker,
+  so by the proof of section 2 no compared read is ever labelled
+  differently.  Proved to change no signal, still counted by sign-off.
 * Lane #96 and #99, ``rtl/lane/jpb_lane_walker.sv:109``,
-  ``read_valid & read_last`` stuck at 0 in ``stop`` (walkers 3 and 1).  A
-  match would also stop a walker whose previous probe's last read is in
-  flight.  The walker is not active in that cycle, so the case reads as
-  unreachable.  Not proved, open.
+  ``read_valid & read_last`` stuck at 0 in ``stop`` (walkers 3 and 1).
+  ``stop`` feeds only ``continuing`` and ``free``, and both ignore it while
+  the walker is not active.  By the proof, an active walker never has its
+  last read in flight, so neither signal changes.  Proved, still counted.
 * Lane #105, ``rtl/lane/jpb_lane_result.sv:143``, the reset of
-  ``res_valid`` lost.  ``res_valid`` is loaded from the result grant in every
-  cycle, and the walkers' result stores are cleared in the first cycle of a
-  lane reset, so it is 0 before the top leaves its own reset.  Reads as
-  without effect at the ports.  Not proved, open.
+  ``res_valid`` lost.  In the first cycle of a lane reset, ``res_valid`` can
+  rise for a result that was about to leave.  The lane's reset follows the
+  top's by one cycle, so the top's result stage is already held in reset
+  and drops it, and in every later reset cycle the lane's registered
+  ``res_ready`` is 0.  The change shows only at the lane's pin.  The
+  testbench sees the top's ports and may not reach inside the design, so no
+  run can catch it, and an assertion in the lane would be an RTL change
+  after the freeze.  Open, no proof attempted.
 
-3. Commands
+Lane #0, #15 and top #90, #101 are caught as given in section 1. The
+``--seed 2`` draws are the same mutants as before, because the draw depends
+on the RTL alone.
+
+All twelve runs passed in every run of this section, and the coverage runs
+on 79a95bc gave 100% at both levels: the top 732 lines and 301 branches, the
+lane 304 lines and 129 branches.
+
+The two new checks add about 21 us of simulation to ``+test=split`` (65 to
+86 us), about 0.3 s of CPU in each split run (1.43 s to 1.73 s, the mean of
+six alternating runs on a shared machine). In a ``--only bench,mutants``
+run at ``-j 4``, with the split run repeated for each of about 50 mutants,
+this adds about 4 s. The wall times below vary more than that with the
+machine's load, and were even lower after the change.
+
+.. table:: Wall time of the sign-off runs, -j 4
+
+   ==========================  ===========  ================
+   run                         25b5cf5 (s)  79a95bc (s)
+   ==========================  ===========  ================
+   lane bench,mutants default  197          153
+   lane bench,mutants seed 2   229          226
+   top bench,mutants default   328          272
+   top bench,mutants seed 2    479          423
+   lane bench,coverage         not run      114
+   top bench,coverage          not run      108
+   ==========================  ===========  ================
+
+4. Commands
 ===========
 
-Each command ran from the project's root, at most two side by side, with
-``OUT`` a build folder outside the checkout.
+Each command ran from the project's root, one at a time, with ``OUT`` a
+build folder outside the checkout.
 
 .. code-block:: text
 
-   signoff run signoff/jpb.toml --only bench,mutants -j 4 --out OUT/jpb-mut-s1
+   signoff run signoff/jpb_lane.toml --only bench,mutants -j 4 --seed 2 --out OUT/lane-mut-s2
    signoff run signoff/jpb_lane.toml --only bench,mutants -j 4 --out OUT/lane-mut-s1
    signoff run signoff/jpb.toml --only bench,mutants -j 4 --seed 2 --out OUT/jpb-mut-s2
-   signoff run signoff/jpb_lane.toml --only bench,mutants -j 4 --seed 2 --out OUT/lane-mut-s2
-   signoff run signoff/jpb.toml --only bench,coverage -j 4 --out OUT/jpb-cov
+   signoff run signoff/jpb.toml --only bench,mutants -j 4 --out OUT/jpb-mut-s1
    signoff run signoff/jpb_lane.toml --only bench,coverage -j 4 --out OUT/lane-cov
+   signoff run signoff/jpb.toml --only bench,coverage -j 4 --out OUT/jpb-cov
+   make formal-walker check-formal-walker-fault BUILD=OUT
 
-Both levels' bench and coverage checks passed at the end on commit c68d4e9.
-The top covers 100% of 732 lines and 301 branches, and the lane 100% of
-304 lines and 129 branches.  All twelve runs passed in every run above.
+The same four mutant runs were made on 25b5cf5 before the change.
 
-4. Not run
+5. Not run
 ==========
 
-Only the bench, mutants and coverage checks were run. Gate-level simulation
-of the new runs on the synthesised and final netlists (gatesim) was not
-run, so the new checks have not yet been seen on a netlist. No other check
-of either level was run on commit c68d4e9.
+Only the bench, mutants and coverage checks and the proof were run.
+Gate-level simulation (gatesim) of the new checks on the synthesised and
+final netlists was not run, so they have not been seen on a netlist.
+``make ci`` was not run as a whole, and no other check of either level was
+run on 79a95bc. The proof covers the lane alone, and no proof was attempted
+for lane #105 or at the top level.

@@ -34,17 +34,15 @@ Open items of the work so far:
 
 - The top's port skew (above): the register sits 94.8 ps of repeater
   behind its leaf buffer in the east band. Not yet repaired.
-- The default draw of mutants leaves no survivor at either level, now that
-  the testbench checks node bank rotation, the retire read and the first
-  read of donated work through result timing. The draw of `--seed 2`
-  leaves four at the top and six in the lane. Two of them change only what
-  the specification leaves free (the order of the write crossbar's
-  rotation, and a result stage's clock gate held open). The other eight are
-  open: a split granted one read before the midpoint (top #90, #101), the
-  first read of donated work under contention (lane #0), a walker that
-  never offers a split (lane #15), and four cases that read as unreachable
-  without a proof (lane #17, #96, #99, #105). The run record "Testbench
-  mutants at both levels" gives each with its place.
+- The default draw of mutants leaves no survivor at either level. The draw
+  of `--seed 2` leaves two at the top and four in the lane. Two change only
+  what the specification leaves free (the order of the write crossbar's
+  rotation, and a result stage's clock gate held open). Three (lane #17,
+  #96, #99) are shown by `make formal-walker` to change no signal, but the
+  sign-off command's own proof stays undecided and still counts them. Lane
+  #105 (reset of the lane's `res_valid` lost) shows only at a lane pin
+  during reset and cannot be caught from the top's ports. The run record
+  "Testbench mutants at both levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
 - Commits after ba1f645 add the hand-off SDC and its check, the scan chain
@@ -80,9 +78,9 @@ so those timing figures are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd |
-| testbench runs | all pass | 12 of 12 pass on RTL with the timing checks; on the lane's gate netlist before them | `signoff` bench, c68d4e9; gatesim, lane-route-2 |
-| mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 17 of 20; lane 27 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, c68d4e9 (run record "Testbench mutants at both levels") |
-| coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, c68d4e9 |
+| testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 |
+| mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") |
+| coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 in the clean run of ba1f645 |
 | top setup and hold | >= 0 | setup +30.4 ps, hold +15.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-8 (clean run of ba1f645) |
 | top port skew | <= 62.5 ps | 93.8 ps at SS on `u_egress.result_sent`, 1 of 135 port registers over: **fails** | top sign-off, top-route-8 |
@@ -119,7 +117,8 @@ The project needs the installed `signoff` command (the sign-off of every
 level), OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus
 Verilog, KLayout, Python 3 and GNU make, all as installed on the build
 machine with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`. `make model`
-also needs the Debian package rumur; it runs outside CI.
+also needs the Debian package rumur, and `make formal-walker` SymbiYosys
+with Yices; both run outside CI.
 
 | command | what it does |
 |---|---|
@@ -134,6 +133,7 @@ also needs the Debian package rumur; it runs outside CI.
 | `make scan-shift-lane`, `make scan-shift-top`, `make four-state-rtl`, `make four-state-top` | scan shift through every chain, checked against the scan chain description; four-state reset simulation (Icarus) |
 | `make check-scan-fault` | scan shift on broken lane netlists and on a broken lane description, each of which must fail; outside CI, since it needs the final lane netlist |
 | `make bench` | the twelve testbench runs with Verilator, for developers |
+| `make formal-walker`, `make check-formal-walker-fault` | proof (SymbiYosys) that a walker reserved for a steal is idle and that no walking walker has its last read in flight; a bounded search on a faulted lane, which must fail; outside CI |
 | `make model` | the Murphi models of the steal and retire protocol |
 
 CI runs `.ci/run` on a clean checkout with an empty home folder. The script
