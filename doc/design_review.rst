@@ -273,3 +273,26 @@ added DR-20 to DR-22.
      - flat timing in shift
      - passes, top-route-8: shift hold +5.1 ps at FF (it read -0.5 ps on
        top-route-7 once the gated registers were timed)
+   * - DR-27
+     - The tree builder's wire repair hangs registers behind a repeater, one
+       buffer deeper than the rest of their tree, and the far-sink moves
+       kept them there.  ``u_egress.result_sent``, on a port path, was
+       clocked 93.8 ps after the mean of the port registers at SS, against
+       62.5 ps (top-route-8, clocks check).
+     - serious
+     - Registers behind a clock repeater are hung at the leaf level again
+       (``cts.tcl``), and a port register more than 40 ps from the mean
+       with placement parasitics gets a leaf of its own on the tree net
+       that brings it nearest (``clock_repair.tcl``).
+     - sign-off clocks check of the top (port skew at every corner)
+     - open: judged in the next clean run (top-route-9)
+   * - DR-28
+     - The LEF writer puts an obstruction over the whole outline on every
+       layer the top uses, so the top's LEF closed the keep-out on M1 to M4,
+       where the chip places its process monitor and fuse bank.
+     - serious
+     - The views step cuts the keep-out out of the M1 to M4 and implant
+       obstructions of the top's LEF (``abstract.tcl``).
+     - the top's LEF of the run (section 9 of Riobamba-JPB integration
+       notes)
+     - open: judged in the next clean run (top-route-9)

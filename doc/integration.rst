@@ -5,10 +5,12 @@ Riobamba-JPB integration notes
 1. Block
 ========
 
-Riobamba-JPB (``jpb``) is delivered as one hard block for a join engine.  Its
-outline is planned at 340 x 230 um (est.), with the probe stream on the west
-edge, the result stream on the east edge, and the register port, scan,
-clocks and resets on the south edge.  The ports, registers and protocols are
+Riobamba-JPB (``jpb``) is delivered as one hard block for a join engine,
+with four hardened lanes (``jpb_lane``) inside it.  Its outline and that of
+the lane, their cell counts and their sign-off verdicts are given in section
+9, from the build that the figures of these notes come from.  The probe
+stream enters on the west edge and the result stream leaves on the east
+edge; the register port, scan, clocks and resets are on the south edge.  The ports, registers and protocols are
 given in Riobamba-JPB interface, and the design in Riobamba-JPB
 specification.
 
@@ -28,6 +30,14 @@ The chip must provide the clocks listed in the following table.
 
 The two clocks are asynchronous to each other, and the block synchronises
 each crossing.  Both clocks must run for the whole of each reset.
+
+The block's clock trees are built and routed inside it.  Section 9 gives
+the clock arrival at the registers of each level, counted from the clock
+port's edge, early and late, at SS, FF and TT, and at the clock pin of each
+lane instance, with the lane's own mean arrival added for its registers.
+The chip's tree needs only to reach the two clock ports; the mean arrival
+at the block's registers is the point that the port budgets (section 3)
+count from.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low and
 synchronised inside the block.  Each must stay low for at least 40 ns, as
@@ -52,7 +62,9 @@ chip's registers at the other end of each port must be clocked at that
 arrival, within the skew of the chip's own tree.  The block's timing
 assumes a BUFx4_ASAP7_75t_R driving each input, clocks included, and a load
 of 4 fF on each output.  A larger load or a weaker driver needs a repeater
-next to the pin.
+next to the pin.  Section 9 gives the worst setup and hold slack of the
+paths from the input ports and to the output ports of each level, in both
+modes and at each corner, as the hand-off SDC times them.
 
 4. Programming sequence
 =======================
@@ -149,18 +161,7 @@ sign-off, and no pair of figures has to be copied for each clock.  Each
 file gives both figures in a comment for a tool without
 ``-reference_pin``.  Sign-off times each corner in a session of its own,
 and the register nearest the mean differs by corner, so each corner has its
-own file.  The registers of lane-route-5 and top-route-7 are given in the
-following table.
-
-.. table:: Reference registers of lane-route-5 and top-route-7
-
-   ========  ========  ========================================  =====================================  =======================================
-   level     clock     SS                                        FF                                     TT
-   ========  ========  ========================================  =====================================  =======================================
-   jpb_lane  core_clk  ``g_walker[0].u_walker.older_row[3]``     ``g_walker[2].u_walker.read_key[25]``  ``g_walker[2].u_walker.compare_row[7]``
-   jpb       core_clk  ``u_ingress.u_fifo.g_entry[2].entry[0]``  ``u_rob_write.g_stage[6].build[2]``    ``u_reg_core.steal_count[0]``
-   jpb       cfg_clk   ``u_reg_cfg.wdata_q[10]``                 ``u_reg_cfg.addr_q[1]``                ``u_reg_cfg.state[0]``
-   ========  ========  ========================================  =====================================  =======================================
+own file.  The register picked at each corner is given in section 9.
 
 Three settings of sign-off's session are not constraints and must be made
 in the integrator's session.  Recovery and removal checks and gated
@@ -188,52 +189,58 @@ The check fails when a session does not finish, when a warning is given
 (the only ones admitted come from the fill, decap and tap cells of the
 netlist, which have no Liberty view and are read as black boxes), or when
 the worst setup or hold differs from sign-off's at the same mode and corner
-by more than 1 ps.  It was run on lane-route-5 and top-route-7 against
-their sign-off reports, with the results in the following table.
-
-.. table:: Worst slack of sign-off and of the hand-off SDC (ps), lane-route-5 and top-route-7
-
-   ========  =====  ======  ===============  ===============  ==============  ==============
-   level     mode   corner  setup, sign-off  setup, hand-off  hold, sign-off  hold, hand-off
-   ========  =====  ======  ===============  ===============  ==============  ==============
-   jpb_lane  func   SS      10.791           10.791           26.050          26.050
-   jpb_lane  func   FF      172.366          172.366          6.841           6.841
-   jpb_lane  func   TT      117.852          117.852          14.998          14.998
-   jpb_lane  shift  SS      2198.290         2198.290         26.050          26.050
-   jpb_lane  shift  FF      2359.865         2359.865         6.841           6.841
-   jpb_lane  shift  TT      2305.351         2305.351         14.998          14.998
-   jpb       func   SS      21.560           21.560           28.303          28.303
-   jpb       func   FF      285.831          285.831          13.009          13.009
-   jpb       func   TT      217.649          217.649          18.839          18.839
-   jpb       shift  SS      756.578          756.578          28.303          28.303
-   jpb       shift  FF      997.838          997.838          13.009          13.009
-   jpb       shift  TT      917.662          917.662          18.839          18.839
-   ========  =====  ======  ===============  ===============  ==============  ==============
+by more than 1 ps.  ``make signoff`` runs it after sign-off, and its figures
+on the build of section 9 are given there.  Each session also writes the
+clock arrival and port slack lines that section 9 is made from.
 
 ``make check-handoff-sdc-fault`` runs the check on two broken lane files in
 ``tests/cases/``, one with its input delay 2.5 ps late and one with a load
 on a port that the lane does not have.  On lane-route-5 the check failed on
 both, with setup off by 2.500 ps and with the port reported as not found.
 
-6. Keep-out
-===========
+6. Keep-out and layers
+======================
 
-The block's north-east corner, 68 x 46 um (est.) at x 272 to 340 um and y
-184 to 230 um in the block's frame, is left for the engine's process monitor
-and fuse bank.  The block places no cells or macros there and has no wiring,
-rails or straps on M1 to M4 there.  Its signal wiring on M5 to M7 and its M8
+The block's north-east corner is left for the engine's process monitor and
+fuse bank; its place in the block's frame is given in section 9 (about a
+fifth of each side, derived in Riobamba-JPB specification).  The block
+places no cells or macros there and has no rows, rails or wiring on M1 to
+M4 there: the floorplan puts a hard placement blockage and routing
+obstructions on M1 to M4 over it.  Its signal wiring on M5 to M7 and its M8
 and M9 mesh can cross the corner.  The corner touches the block's north and
 east edges, so the monitor and the fuse bank can be connected from outside
-the block.  The LEF is planned to show no obstruction on M1 to M4 in the
-corner.
+the block.
+
+The LEF writer covers each layer that a level uses with one obstruction over
+the whole outline.  At the top, the views step cuts the keep-out out of the
+obstructions on M1 to M4 and on the threshold and implant layers again
+(``flow/pnr/abstract.tcl``), so the LEF shows those layers free in the
+corner.  The lane's LEF keeps its whole-outline obstructions.
+
+The top routes signals on M2 to M7 and the lane on M2 to M6 (section 9).
+The top's signal pins are on M5 on the south edge and on M4 on the west and
+east edges (``PIN_LAYER`` and ``PIN_LAYER_SIDE`` of its settings), and its
+power pins are its M9 straps.
 
 7. Power
 ========
 
 The block has one supply, VDD and VSS, with its pins on an M9 mesh over the
-whole outline.  The static drop inside the block is budgeted at 2.0% of the
-supply for the top level and 1.0% inside the lanes.  The drop of the chip's
-own grid up to the M9 pins is not included.
+whole outline.  The top's grid has rails on M1 and M2 along the rows and
+straps on M5 and M6 over the bands, spine and channels, which the lanes and
+the keep-out cut; M7 straps cross the whole outline, the keep-out included,
+and land on the lanes' M6 pins; an M8 and M9 mesh carries the feed from the
+bumps (``flow/pnr/pdn_top.tcl``, ``flow/pnr/pdn_lane.tcl``).  The static drop
+inside the block is budgeted at 2.0% of the supply for the top level and
+1.0% inside the lanes.  The drop of the chip's own grid up to the M9 pins is
+not included.
+
+Section 9 gives the power and the static drop of each level as sign-off
+computed them, in func mode at TT over the workload of Riobamba-JPB
+specification.  The lanes' share at the top comes from their Liberty views,
+and the SRAM figures rest on typical-only macro views, so the totals are
+estimates.  Power in shift mode was not computed: it is not part of
+sign-off, and the scan shift simulation (section 8.3) records no activity.
 
 The budget assumes the following bumps.  VDD and VSS bumps are each on a
 50 um square grid, with the two grids offset by 25 um in x and y, and a
@@ -246,8 +253,8 @@ block.
 The block has 32 scan chains, assigned to the lanes and the top as given in
 Riobamba-JPB interface, section 1.  In shift, ``scan_en`` is 1 and both clock
 ports carry the 100 MHz tester clock.  The flow limits a chain to 600 flops.
-The longest chain of top-route-7 holds 441 flops, so one load takes 441 shift
-cycles.  Capture mode is not timed in sign-off, so at-speed capture is not
+The length of each chain is given in section 9; one load takes as many
+shift cycles as the longest chain has flops.  Capture mode is not timed in sign-off, so at-speed capture is not
 covered by the block's timing.
 
 8.1 Chain description
@@ -313,23 +320,11 @@ on a chain inverts the bit that it passes on.  A bit applied to
 ``scan_in[i]`` is taken by the first flop on the next rising edge and
 reaches ``scan_out[i]`` after ``length`` rising edges.  It arrives
 complemented when ``length`` plus ``inverters`` is odd, which ``inverted``
-gives.  The chains of top-route-7 with lane-route-5 are given in the
-following table.
+gives.  The chains of the build of section 9 are given there.
 
-.. table:: Chains of top-route-7
-
-   ========  =======================  ========  ======================  ========
-   chains    flops in                 clock     length                  inverted
-   ========  =======================  ========  ======================  ========
-   0 to 23   lanes, six chains each   core_clk  398, and 394 on the     no
-                                                sixth chain of a lane
-   24 to 29  top                      core_clk  441                     yes
-   30        top                      core_clk  439                     yes
-   31        top                      cfg_clk   89                      yes
-   ========  =======================  ========  ======================  ========
-
-In the lane's own description, chains 0 to 5 are those of each lane in this
-table, on the lane's ports ``scan_in[0]`` to ``scan_in[5]`` and
+In the lane's own description, chains 0 to 5 are those of each lane at the
+top (chains 0 to 5 of ``u_lane0``, 6 to 11 of ``u_lane1`` and so on), on the
+lane's ports ``scan_in[0]`` to ``scan_in[5]`` and
 ``scan_out[0]`` to ``scan_out[5]``.  No chain of either level has an
 inverting repeater.
 
@@ -349,5 +344,20 @@ description is written from a lane DEF in which one scan flop is renamed.
 It runs outside CI, because it needs the final lane netlist.
 
 Both scan shift runs passed with their descriptions on lane-route-5 and
-top-route-7, and the fault run passed on lane-route-5.  The description has
-not yet been written by a ``make`` from an empty build folder.
+top-route-7, and the fault run passed on lane-route-5.  The results of the
+``make signoff`` run of section 9 are given in Riobamba-JPB route record.
+
+9. Figures of the release build
+===============================
+
+The tables of this section are written by ``make integration-figures``
+(``flow/handoff/integration_figures.py``) from one build, after ``make
+signoff``: sign-off's report of each level, the hand-off SDC check (its
+``handoff-timing``, ``handoff-clock`` and ``handoff-ports`` lines), the
+floorplan log and the scan chain descriptions.  Clock arrival is counted
+from the clock port's edge and port slack is taken with the hand-off SDC of
+each mode and corner.  The power and static-drop figures come from
+sign-off's own checks.
+
+No clean run has written these tables yet; until one does, the figures of
+sections 5 and 8 stand.

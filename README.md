@@ -125,6 +125,8 @@ with Yices; both run outside CI.
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at both levels, and the own checks' fault runs |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by mode and corner, scan chain description) under `build/handoff/`, with the cell record |
 | `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`), and the hand-off SDC against sign-off's figures (`check-handoff-sdc`); hours |
+| `make -j2 release` | `signoff run --release` on both levels of a build that `make signoff` has judged, into `build/signoff-release/` |
+| `make integration-figures` | the figures section of the integration notes (`doc/integration_figures.rst`) from the build, after `make signoff`; `RUN_NAME`, `INTEGRATION_LANE_RUN` name the runs |
 | `make synth` | approved cell list and synthesis of both levels |
 | `make place-lane`, `make route-lane`, `make place-top`, `make route-top` | the layout stages of one level |
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-handoff-sdc-fault` | the hand-off SDC of each level, mode and corner from the final databases; each read alone in OpenSTA and compared with sign-off's worst setup and hold (within 1 ps, no warning); the check's fault run |
