@@ -758,6 +758,10 @@ The project's own scripts cover what ``signoff`` does not measure:
 * a proof (SymbiYosys, k-induction) that a walker reserved for a steal is
   idle and that no walking walker has the last read of its walk in flight,
   with the lane's macros read as free inputs; outside CI
+* a proof (SymbiYosys, k-induction) that losing the reset of the lane's
+  ``res_valid`` changes no output of the top, because the one cycle in
+  which it shows falls inside the top's reset for every reset of the length
+  in section 2.2; outside CI
 
 15. Measured results
 ====================

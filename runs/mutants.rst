@@ -17,8 +17,9 @@ The draw of ``--seed 2`` then left eight survivors that were not free
 choices. Two further checks of ``+test=split`` catch four of them (top #90
 and #101, lane #0 and #15). A proof shows that three more (lane #17, #96 and
 #99) change no signal of the lane, although the sign-off command still
-counts them. Lane #105 is open, because it shows only at a lane pin that the
-testbench cannot see.
+counts them. Lane #105 shows only at a lane pin that the testbench cannot
+see, and a second proof shows that it changes no output of the top. The
+sign-off command judges the lane alone and still counts it.
 
 1. Testbench checks
 ===================
@@ -91,7 +92,7 @@ lane and bank at each of the four priority phases. The split run passed
 with Verilator seeds 2 to 6 as well.
 
 Each check was seen to fail on its mutant. The failing lines below are from
-the sign-off runs of section 3 (``mutants/runs/NUMBER.log``).
+the sign-off runs of section 4 (``mutants/runs/NUMBER.log``).
 
 .. table:: First failing line of each answered survivor
 
@@ -146,7 +147,113 @@ fails as required on the first invariant, at step 19
 The sign-off command's own proof of each mutant stays undecided within its
 minute, so the three mutants remain survivors in its figures.
 
-3. Results
+3. Proof of the result reset at the top
+=======================================
+
+Lane #105 holds off the reset of ``res_valid`` in the lane's result port
+(``jpb_lane_result``).  Sign-off's netlist of the mutant ties the reset term
+of that register alone, so ``res_valid <= |grant`` in every cycle.  ``make
+formal-result-reset`` proves by k-induction in SymbiYosys that this changes
+no output of the top, from the power-up reset on.
+
+The proof reads the top's RTL unchanged through its design file, with the
+macros' read data free in each step as in section 2, ``scan_en`` at 0 and
+every other input free, ``cfg_clk`` included.  A copy of
+``jpb_lane_result`` with the mutation is bound beside each of the four lane
+instances and is fed from the same nets.  Beside each of the top's result
+stages, a second ``jpb_result_stage`` takes the mutant's ``res_valid`` in
+place of the lane's and the lane's data otherwise.  Each copy starts in the
+state of the instance that it shadows, as both designs would from one
+power-up.  The RTL's own assertions judge traffic that free macro reads
+cannot honour, and are left out.  The properties that are proved are given
+in the following table.
+
+.. table:: Properties of the result reset proof
+
+   =====  ======================================================================
+   level  property
+   =====  ======================================================================
+   lane   Every other output and register of the mutant's result port equals
+          the lane's in every cycle.
+   lane   The two ``res_valid`` differ only in the cycle after a lane reset
+          cycle in which the registered ``res_ready`` was 1.
+   lane   The registered ``res_ready`` is 0 in every cycle after a lane reset
+          cycle, so the two ``res_valid`` differ only after the first cycle of
+          a lane reset.
+   top    In the cycle after the first cycle of a lane reset, the top's
+          synchronised reset ``core_reset_n`` is asserted.
+   top    Each result stage fed by the mutant equals the top's in every cycle,
+          in its outputs and in its clock gate's latch.
+   =====  ======================================================================
+
+Inside the lane, ``res_valid`` is read only by the lane's pin, and the top
+reads each lane's ``res_valid`` only at the ``in_valid`` of its result
+stage.  With the result stages unchanged, no other signal of the top
+changes.  This fanout was read from the RTL and is not checked by the
+proof.
+
+The proof makes two assumptions on ``core_rst_n``, which is sampled at each
+``core_clk`` edge in the model.  They are listed in the following table.
+
+.. table:: Assumptions of the result reset proof
+
+   ================  ==============================  ==========================================
+   assumption        statement                       ground
+   ================  ==============================  ==========================================
+   power-up reset    low at the first four           At power-up both resets are asserted
+                     ``core_clk`` edges              together (Riobamba-JPB integration notes,
+                                                     section 2).  The checks start at the
+                                                     fourth edge, when the reset has reached
+                                                     every result stage.
+   minimum low time  once sampled low, low at the    The minimum low time of 40 ns
+                     next two edges as well          (Riobamba-JPB specification, section 2.2)
+                                                     is 32 ``core_clk`` cycles, of which at
+                                                     most one is lost to metastability.
+   ================  ==============================  ==========================================
+
+The second assumption is needed.  A lane reset starts one cycle after the
+top's ``core_reset_n`` falls, the mutant's ``res_valid`` rises at the end of
+that cycle, and the result stage samples it one cycle later.  The stage
+drops it only if ``core_reset_n`` is still low then, that is, only if the
+pin was sampled low at three edges in a row.  In a copy of the checker on
+1d05a33 that allows two edges, which is not kept, the induction failed on
+the top's reset property (UNKNOWN after 68 s), and a bounded search of 24
+steps broke that property at step 17, after two pulses of two edges.  No
+result was waiting in that trace, so a stage that takes the result after a
+short pulse was read from the RTL and not seen.
+
+A cover run then reaches, in each lane, a checked cycle in which the
+mutant's ``res_valid`` differs from the lane's, so the proof is not vacuous.
+Each is reached at step 7, the first checked step, during the power-up
+reset from a random start.  A difference at a reset after traffic lies more
+than 128 cycles deep, behind the reorder buffer's clear, and was not
+searched.
+
+``make check-formal-result-reset-fault`` runs a bounded search of 24 steps
+on a copy of the top whose result stage also loses the reset of
+``out_valid``, in the design and in the stage beside it.  It fails as
+required on the result stage property at step 7
+(``result_reset.sv:146``), in the power-up reset, where the mutant of
+lane 3 sends a result that the stage no longer drops.
+
+The runs on 1d05a33 are given in the following table.  On the same commit
+``make formal-walker`` passed in 2 s and its fault run failed at step 19 as
+before, with the top's register file added to the free macros.
+
+.. table:: Result reset proof on 1d05a33
+
+   ========================================  =========================================  ========
+   command                                   result                                     wall (s)
+   ========================================  =========================================  ========
+   ``make formal-result-reset``              PASS, k-induction at depth 16 (48 s), the  93
+                                             four covers reached at step 7 (43 s)
+   ``make check-formal-result-reset-fault``  fails as required, step 7                  30
+   ========================================  =========================================  ========
+
+The sign-off command judges the lane alone, at whose ``res_valid`` pin the
+mutant does show, so lane #105 remains a survivor in its figures.
+
+4. Results
 ==========
 
 Both levels were run with the default draw and with ``--seed 2``. The
@@ -175,7 +282,12 @@ adds them. Earlier rows are kept for comparison.
    lane   2        with the checks, c68d4e9  27               17               6
    lane   2        before, 25b5cf5           27               17               6
    lane   2        new checks, 79a95bc       29               17               4
+   lane   2        unchanged, 1a62af4        29               17               4
    =====  =======  ========================  ===============  ===============  ==========
+
+The lane's ``--seed 2`` run was repeated on 1a62af4, whose RTL and
+testbench are those of 79a95bc, beside the proof of section 3.  It left the
+same four survivors and took 235 s at ``-j 2``.
 
 The survivors of ``--seed 2`` on 79a95bc are listed below with what each
 changes, read from the RTL. Two change only what the specification leaves
@@ -200,14 +312,16 @@ free, and the specification says so (sections 4 and 12).
   the walker is not active.  By the proof, an active walker never has its
   last read in flight, so neither signal changes.  Proved, still counted.
 * Lane #105, ``rtl/lane/jpb_lane_result.sv:143``, the reset of
-  ``res_valid`` lost.  In the first cycle of a lane reset, ``res_valid`` can
-  rise for a result that was about to leave.  The lane's reset follows the
-  top's by one cycle, so the top's result stage is already held in reset
-  and drops it, and in every later reset cycle the lane's registered
-  ``res_ready`` is 0.  The change shows only at the lane's pin.  The
-  testbench sees the top's ports and may not reach inside the design, so no
-  run can catch it, and an assertion in the lane would be an RTL change
-  after the freeze.  Open, no proof attempted.
+  ``res_valid`` lost (``reset_n`` stuck at 1 in ``res_valid <= 1'b0;``).
+  In the first cycle of a lane reset, ``res_valid`` can rise for a result
+  that was about to leave, and in every later reset cycle the lane's
+  registered ``res_ready`` is 0.  The lane's reset follows the top's by one
+  cycle, so the result stage samples the raised ``res_valid`` in the third
+  cycle of the top's reset and drops it.  The change shows only at the
+  lane's pin.  The testbench sees the top's ports and may not reach inside
+  the design, so no run can catch it, and an assertion in the lane would be
+  an RTL change after the freeze.  Proved by section 3 to change no output
+  of the top for resets of the specified length, still counted by sign-off.
 
 Lane #0, #15 and top #90, #101 are caught as given in section 1. The
 ``--seed 2`` draws are the same mutants as before, because the draw depends
@@ -237,7 +351,7 @@ machine's load, and were even lower after the change.
    top bench,coverage          not run      108
    ==========================  ===========  ================
 
-4. Commands
+5. Commands
 ===========
 
 Each command ran from the project's root, one at a time, with ``OUT`` a
@@ -253,14 +367,24 @@ build folder outside the checkout.
    signoff run signoff/jpb.toml --only bench,coverage -j 4 --out OUT/jpb-cov
    make formal-walker check-formal-walker-fault BUILD=OUT
 
-The same four mutant runs were made on 25b5cf5 before the change.
+The same four mutant runs were made on 25b5cf5 before the change.  The
+lane's ``--seed 2`` run on 1a62af4 and the proofs on 1d05a33 were made with
+the following commands.
 
-5. Not run
+.. code-block:: text
+
+   signoff run signoff/jpb_lane.toml --only bench,mutants -j 2 --seed 2 --out OUT/signoff/lane-mut-s2
+   make formal-result-reset check-formal-result-reset-fault formal-walker check-formal-walker-fault BUILD=OUT
+
+6. Not run
 ==========
 
 Only the bench, mutants and coverage checks and the proof were run.
 Gate-level simulation (gatesim) of the new checks on the synthesised and
 final netlists was not run, so they have not been seen on a netlist.
 ``make ci`` was not run as a whole, and no other check of either level was
-run on 79a95bc. The proof covers the lane alone, and no proof was attempted
-for lane #105 or at the top level.
+run on 79a95bc. The walker proof covers the lane alone.  The result reset
+proof covers the top with its four lanes, but it rests on the fanout of
+``res_valid`` read from the RTL, and it searched no trace of a reset after
+traffic.  On 1a62af4 and 1d05a33 only the lane's ``--seed 2`` mutant run and
+the four proof targets were run.

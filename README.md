@@ -41,8 +41,11 @@ Open items of the work so far:
   #96, #99) are shown by `make formal-walker` to change no signal, but the
   sign-off command's own proof stays undecided and still counts them. Lane
   #105 (reset of the lane's `res_valid` lost) shows only at a lane pin
-  during reset and cannot be caught from the top's ports. The run record
-  "Testbench mutants at both levels" gives each with its place.
+  during reset and cannot be caught from the top's ports.
+  `make formal-result-reset` shows that it changes no output of the top
+  for core resets of the specified length, but sign-off judges the lane
+  alone and still counts it. The run record "Testbench mutants at both
+  levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
 - Commits after ba1f645 add the hand-off SDC and its check, the scan chain
@@ -117,8 +120,9 @@ The project needs the installed `signoff` command (the sign-off of every
 level), OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus
 Verilog, KLayout, Python 3 and GNU make, all as installed on the build
 machine with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`. `make model`
-also needs the Debian package rumur, and `make formal-walker` SymbiYosys
-with Yices; both run outside CI.
+also needs the Debian package rumur, and `make formal-walker` and
+`make formal-result-reset` SymbiYosys with Yices; all three run outside
+CI.
 
 | command | what it does |
 |---|---|
@@ -136,6 +140,7 @@ with Yices; both run outside CI.
 | `make check-scan-fault` | scan shift on broken lane netlists and on a broken lane description, each of which must fail; outside CI, since it needs the final lane netlist |
 | `make bench` | the twelve testbench runs with Verilator, for developers |
 | `make formal-walker`, `make check-formal-walker-fault` | proof (SymbiYosys) that a walker reserved for a steal is idle and that no walking walker has its last read in flight; a bounded search on a faulted lane, which must fail; outside CI |
+| `make formal-result-reset`, `make check-formal-result-reset-fault` | proof (SymbiYosys) that lane mutant #105, the reset of `res_valid` lost, changes no output of the top; a bounded search on a top whose result stage also loses its reset, which must fail; outside CI |
 | `make model` | the Murphi models of the steal and retire protocol |
 
 CI runs `.ci/run` on a clean checkout with an empty home folder. The script
