@@ -285,7 +285,7 @@ added DR-20 to DR-22.
        with placement parasitics gets a leaf of its own on the tree net
        that brings it nearest (``clock_repair.tcl``).
      - sign-off clocks check of the top (port skew at every corner)
-     - open: judged in the next clean run (top-route-9)
+     - passes, top-route-9: 58.7 ps at worst against 62.5 ps
    * - DR-28
      - The LEF writer puts an obstruction over the whole outline on every
        layer the top uses, so the top's LEF closed the keep-out on M1 to M4,
@@ -293,6 +293,8 @@ added DR-20 to DR-22.
      - serious
      - The views step cuts the keep-out out of the M1 to M4 and implant
        obstructions of the top's LEF (``abstract.tcl``).
-     - the top's LEF of the run (section 9 of Riobamba-JPB integration
-       notes)
-     - open: judged in the next clean run (top-route-9)
+     - the top's LEF of the run, read by hand, with the views step's
+       ``abstract: keep-out`` line (no automated check)
+     - closed, top-route-9: M1 to M4 and the threshold and implant layers
+       leave x 248.986 to 311.232 um, y 169.344 to 211.68 um free; M5 and
+       above keep the whole outline

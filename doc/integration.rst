@@ -131,9 +131,9 @@ derate, so the Liberty figures of paths through them are estimates.
 
 The kit's extraction rules hold a single corner, so the final stage
 extracts each level once.  Sign-off extracts the layout again for SS, FF
-and TT into ``build/signoff/<level>/parasitics/``, and for lane-route-5 and
-top-route-7 each of those three files equals ``<level>.spef`` apart from
-its date line.  The hand-off therefore carries ``<level>.spef`` alone, for
+and TT into ``build/signoff/<level>/parasitics/``, and in the clean run of
+top-route-9 each of those three files equals ``<level>.spef`` apart from
+its date line at both levels.  The hand-off therefore carries ``<level>.spef`` alone, for
 all three corners.  Sign-off's files are not copied, because ``make
 handoff`` runs ahead of sign-off.
 
@@ -343,9 +343,10 @@ only when these faults are found and no others.  It also requires that no
 description is written from a lane DEF in which one scan flop is renamed.
 It runs outside CI, because it needs the final lane netlist.
 
-Both scan shift runs passed with their descriptions on lane-route-5 and
-top-route-7, and the fault run passed on lane-route-5.  The results of the
-``make signoff`` run of section 9 are given in Riobamba-JPB route record.
+Both scan shift runs passed with their descriptions in the clean run of
+top-route-9 (6 lane chains and 32 top chains shifted intact), and the fault
+run passed on lane-route-5.  The other results of that run are given in
+Riobamba-JPB route record, section 17.
 
 9. Figures of the release build
 ===============================
@@ -359,5 +360,10 @@ from the clock port's edge and port slack is taken with the hand-off SDC of
 each mode and corner.  The power and static-drop figures come from
 sign-off's own checks.
 
-No clean run has written these tables yet; until one does, the figures of
-sections 5 and 8 stand.
+The tables below come from the clean run of top-route-9, in which the
+lane is signed off and the top is not: the top misses setup by 38.7 ps on
+one read address path of the reorder buffer and the slew limit on 11 pins
+(Riobamba-JPB route record, section 17).  The top's timing and clock
+figures will change with the repair of those misses.
+
+.. include:: integration_figures.rst

@@ -10,30 +10,35 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-8)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-9)](runs/jpb_route.png)
 
 The design is **not signed off**. One `make signoff` from a clean checkout
-of commit ba1f645 with an empty build folder (route record, section 16)
-rebuilt the lane byte for byte (lane-route-5) and built the top as
-top-route-8. The lane ends in SIGNOFF PASS (27 checks). The top passes
-slack at every mode and corner (setup +30.4 ps, hold +15.0 ps), DRC, LVS,
-IR drop, levels and its goals, and fails on one check: the port skew of
-one register, `u_egress.result_sent`, whose clock comes 93.8 ps after the
-mean of the port registers at SS against 62.5 ps. Every project script
-passes on that run: flat timing in both modes at both corners (setup
-+17.0 ps, hold +5.1 ps), the comparison of each lane port group with the
-lane's Liberty view, scan shift at both levels, four-state on RTL and the
-top's netlist, and the floorplan check with its fault run. To fit the
-session, the run's last steps were run as the same make targets in the
-same build folder, side by side, and the lane's sign-off beside the top's
-routing; the record gives each step. The port-skew miss stands in
-`signoff/pending` with its figure and cause. The RTL is frozen (section
-below).
+of commit 1a62af4 with an empty build folder (route record, section 17)
+ran as a single invocation in 2 h 41 min. The lane was rebuilt and ends in
+SIGNOFF PASS (28 checks). The top, top-route-9, passes its port skew
+(58.7 ps at worst against 62.5 ps, the miss of top-route-8), hold
+(+15.0 ps), DRC, LVS, IR drop, levels and its goals, and fails on two
+checks. Setup misses by 38.7 ps at SS on one read address path of the
+reorder buffer, and 11 pins exceed the 320 ps slew limit, nine of them on
+one clock net that runs from the spine to the east band unbuffered.
+Every project script passes on that run except flat timing in func at SS,
+which misses on the same path: scan shift at both levels, four-state on
+RTL and the top's netlist, the floorplan check with its fault run, the
+comparison of each lane port group with the lane's Liberty view and the
+hand-off SDC check. The misses stand in `signoff/pending` with their
+figures and causes. The release bars (`signoff run --release`) on the
+same build give SIGNOFF PASS for the lane (29 checks) and fail the top on
+the same checks as its sign-off and on no other. Release 1.0 waits for a
+run in which both levels pass. The RTL is frozen (section below).
 
 Open items of the work so far:
 
-- The top's port skew (above): the register sits 94.8 ps of repeater
-  behind its leaf buffer in the east band. Not yet repaired.
+- The top's setup and slew misses (above). A repeater at the far end of
+  each long tree net of the clock and a sizing of the route stage's
+  slow buffers are the next run's changes; neither is in a clean run yet.
+- The top's detailed placement gave a database that differs from the
+  clean run's (0.1 um of wire length) when run again on identical inputs,
+  so a stage rerun of the top is not a byte-for-byte copy of a clean run.
 - The default draw of mutants leaves no survivor at either level. The draw
   of `--seed 2` leaves two at the top and four in the lane. Two change only
   what the specification leaves free (the order of the write crossbar's
@@ -48,10 +53,8 @@ Open items of the work so far:
   levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
-- Commits after ba1f645 add the hand-off SDC and its check, the scan chain
-  description, the cell record's run and commit columns, a back-to-back
-  register step in `+test=registers` and documents. They were run on the
-  builds named in their records, not in a clean `make signoff`.
+- Commits after 1a62af4 add the result reset proof (`make
+  formal-result-reset`) and documents; they change no build input.
 - The steal arbiter's service order and victim choice, the reorder banks'
   rotation and the old word on a reorder-buffer collision are not checked
   by any run (Riobamba-JPB interface, section 6).
@@ -84,21 +87,22 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") |
 | coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, lane-route-5 in the clean run of ba1f645 |
-| top setup and hold | >= 0 | setup +30.4 ps, hold +15.0 ps (both modes, SS, TT and FF) | top sign-off, top-route-8 (clean run of ba1f645) |
-| top port skew | <= 62.5 ps | 93.8 ps at SS on `u_egress.result_sent`, 1 of 135 port registers over: **fails** | top sign-off, top-route-8 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-8 |
-| top flat timing | >= 0 | setup +17.0 ps (func, SS), hold +5.1 ps (func and shift, FF, inside `u_lane3`); every lane port group 0.8 to 4.5 ps lower through the lane's view than flat | `make flat-timing`, top-route-8 with lane-route-5 |
-| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, lane-route-5 |
-| lane routing, DRC, LVS | clean | clean | lane sign-off, lane-route-5 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane-route-5 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off in the clean run of 1a62af4 (top-route-9) |
+| top setup and hold | >= 0 | setup -38.7 ps at SS in func (6 of 8,213 endpoints, one ROB read address path): **fails**; +201.1 ps at TT, +288.6 ps at FF, +767.8 ps in shift; hold +15.0 ps | top sign-off, top-route-9 (clean run of 1a62af4) |
+| top port skew | <= 62.5 ps | 58.7 ps at worst | top sign-off, top-route-9 |
+| top slew | <= 320 ps | 11 pins over at SS, worst 407.3 ps at `sram_clkbuf_14/A`: **fails** | top sign-off, top-route-9 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-9 |
+| top flat timing | >= 0 | setup -38.7 ps (func, SS, the path of the top's own miss): **fails**; hold +5.3 ps (func and shift, FF); every lane port group at or below flat through the lane's view | `make flat-timing`, top-route-9 |
+| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, top-route-9 |
+| lane routing, DRC, LVS | clean | clean | lane sign-off, top-route-9 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane sign-off, top-route-9 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells (lane-route-5); top 5.0% of 20,867 (top-route-8); none sequential or in the clock tree at either level | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 4.9% of 21,135; none sequential or in the clock tree at either level (top-route-9) | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane sign-off, lane-route-5; top sign-off, top-route-8 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops), no unknown control output (lane-route-5); top 32 chains intact (12,710 scan flops), no unknown control output (top-route-8); both levels' chains as in their scan chain descriptions | `make scan-shift-* four-state-*` |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-9 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-9) | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
@@ -150,7 +154,8 @@ took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
 jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
 command among them, and the one-minute load average was 17.5 in the median
 and 23.8 at most, about 3.2 CPUs of it from CI itself. A run on commit 2d9c622 took 12 min 15 s at a median load of
-10.9. The steps of the run on d09aa4b:
+10.9, and one on commit 1a62af4 on a later machine of the same kind took
+7 min 34 s, beside the first half hour of a `make signoff`. The steps of the run on d09aa4b:
 
 | step of `make ci` | seconds |
 |---|---|
