@@ -298,3 +298,19 @@ added DR-20 to DR-22.
      - closed, top-route-9: M1 to M4 and the threshold and implant layers
        leave x 248.986 to 311.232 um, y 169.344 to 211.68 um free; M5 and
        above keep the whole outline
+   * - DR-29
+     - The east band's leaf copies and ROB clock buffers hang on tree nets
+       whose drivers stand in the spine, and the repeater-leaf step of
+       DR-27 added to their loads. ``clknet_3_5_0_core_clk_regs`` reached
+       nine of them 154 to 188 um away in the east band, with 407 ps of
+       slew at SS
+       against 320 ps, and the ROB macros behind it were clocked 44 ps
+       late, so hold cells on a read address path cost 38.7 ps of setup
+       (top-route-9).
+     - serious
+     - A tree net with a buffer load over 200 ps with placement parasitics
+       gets its loads beyond 100 um on a repeater at the nearest of them
+       (``cts.tcl``), and the top's route stage runs its electrical repair
+       again.
+     - sign-off electrical and slack checks of the top
+     - open: judged at global route only (route record, section 18)

@@ -91,6 +91,9 @@ export CTS_LEAF_REACH     = 40
 export CTS_REACH_SINKS    = 12
 # a leaf still spread over more than the reach is split, not moved (cts.tcl)
 export CTS_SPREAD_SPLIT   = 1
+# far loads of a tree net on a repeater (cts.tcl)
+export CTS_TREE_SLEW      = 200
+export CTS_TREE_REACH     = 100
 # A register on a port path more than this from its clock's mean arrival
 # (placement parasitics) gets a leaf of its own on the tree net that suits
 # it best (clock_repair.tcl, port registers). Sign-off allows 62.5 ps on the
@@ -109,10 +112,13 @@ export ROUTE_ADJUSTMENT   = 0.25
 # In top-route-1 iterations 0 and 1 took 15 and 18 minutes and left 1,131
 # violations; the router now runs up to 30 iterations.
 export ROUTE_ITERATIONS   = 30
-# The electrical repair on the first route's parasitics had not finished
-# after 17 minutes at the top (single-threaded), so there the repeaters of
-# the placement stage carry a slew and capacitance margin instead.
-export ROUTE_REPAIR_DESIGN = 0
+# The electrical repair on the first route's parasitics. Without it, the
+# placement repeater wire4333 ended over the 320 ps slew limit in
+# top-route-9 (_16213_/A 336 ps at sign-off), and an OAI21xp5 read 421 ps
+# at global route in the trial of the far-load tree. On that trial's
+# database it took 105 s at 4 threads and left no slew violation (it had
+# not finished after 17 minutes single-threaded in top-route-1).
+export ROUTE_REPAIR_DESIGN = 1
 
 # ------------------------------------------------------------ finish
 # Each threshold flavour needs fill of its own implant.

@@ -664,6 +664,74 @@ foreach entry $sram_clocks {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins on own buffers from [llength $leaves] ungated leaves"
 
+# ---------------------------------------------------------------- far tree loads
+# The builder's upper levels stand in the middle of the die, and their nets
+# reach the east band with no buffer between. The leaf copies and the SRAM
+# clock buffers above load them at the far end: in
+# top-route-9 clknet_3_5_0_core_clk_regs drove five leaf copies and four
+# SRAM clock buffers 154 to 188 um from its driver, 407 ps of slew at SS
+# after extraction against the library's 320 ps (299 ps with placement
+# parasitics). A tree net with a buffer load over CTS_TREE_SLEW ps with
+# placement parasitics at SS gets its loads farther than CTS_TREE_REACH um
+# from its driver on a repeater of the driver's kind, placed at the far load
+# nearest the driver, so that the long wire drives one pin.
+if {[info exists ::env(CTS_TREE_SLEW)] && $::env(CTS_TREE_SLEW) ne ""} {
+  estimate_parasitics -placement
+  set tree_reach [expr {round($::env(CTS_TREE_REACH) * $micron)}]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    set worst 0.0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || [is_register_clock $term] || [string match "clkload*" [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $tree_reach} {
+        continue
+      }
+      lappend far [list $term $distance $x $y]
+      set slew [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {[llength $far] >= 2 && $worst > $::env(CTS_TREE_SLEW)} {
+      lappend tree_nets [list $net $driver [lsort -real -index 1 $far] $worst]
+    }
+  }
+  set tree_index 0
+  foreach entry $tree_nets {
+    lassign $entry net driver far worst
+    incr tree_index
+    set repeater [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_tree$tree_index"]
+    set far_net [odb::dbNet_create $block "[$net getName]_tree$tree_index"]
+    $far_net setSigType CLOCK
+    foreach load $far {
+      set term [lindex $load 0]
+      $term disconnect
+      $term connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    lassign [lindex $far 0] term distance x y
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts "cts: [llength $far] loads of [$net getName] beyond $::env(CTS_TREE_REACH) um\
+      ([format %.0f $worst] ps) on [$repeater getName] at\
+      ([format %.1f [expr {double($x) / $micron}]], [format %.1f [expr {double($y) / $micron}]]) um"
+  }
+  puts "cts: $tree_index tree nets with far loads over $::env(CTS_TREE_SLEW) ps on a repeater"
+}
+
 # ---------------------------------------------------------------- legalise
 legalise
 check_placement -verbose
