@@ -33,9 +33,14 @@ run in which both levels pass. The RTL is frozen (section below).
 
 Open items of the work so far:
 
-- The top's setup and slew misses (above). A repeater at the far end of
-  each long tree net of the clock and a sizing of the route stage's
-  slow buffers are the next run's changes; neither is in a clean run yet.
+- The top's setup and slew misses (above). From commit 63abadc the clock
+  tree puts the far loads of each slow tree net on a repeater, and the
+  top's route stage runs its electrical repair again. A trial on
+  top-route-9's placement removed every clock slew miss at global route
+  and brought the port registers within 29.1 ps of their mean, but its
+  worst setup there, -36.1 ps on the input path into
+  `u_ingress.ready_q`, is no better (route record, section 18). Neither
+  change has been through a clean run.
 - The top's detailed placement gave a database that differs from the
   clean run's (0.1 um of wire length) when run again on identical inputs,
   so a stage rerun of the top is not a byte-for-byte copy of a clean run.
