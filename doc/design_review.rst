@@ -127,9 +127,9 @@ added DR-20 to DR-22.
        core_clk pin is fixed at the foot of the channel and the port
        registers are balanced to the mean.
      - top sign-off port-budget and clock checks
-     - fails in top-route-8 (clean run of ba1f645) on one register:
-       ``u_egress.result_sent`` 93.8 ps from the mean at SS against
-       62.5 ps; every port budget passes
+     - passes in top-route-9 (clean run of 1a62af4): port skew 58.7 ps at
+       worst against 62.5 ps; it failed in top-route-8 on
+       ``u_egress.result_sent`` at 93.8 ps (DR-27)
    * - DR-11
      - With stale status, the arbiter grants a split on a walker at node 14
        of 32.  The victim is at node 17 at grant time and replies no-work,
@@ -242,7 +242,7 @@ added DR-20 to DR-22.
        the derates, over data and clock transitions and loads, with 3 ps of
        margin (Riobamba-JPB specification, section 9.3).
      - flat timing's comparison of every lane port group with the view
-     - passes, top-route-8 (clean run of ba1f645): every group 0.8 to
+     - passes, top-route-9 (clean run of 1a62af4): every group 0.7 to
        4.5 ps lower through the view than flat
    * - DR-24
      - Flat timing counts the top's port budgets from a clock reference
@@ -250,10 +250,10 @@ added DR-20 to DR-22.
        35 ps hold target read -0.5 ps flat (top-route-7).
      - serious
      - The route stage derives the target of input-port paths from the two
-       references at FF (section 9.4), 38.2 ps in top-route-8, and searches
+       references at FF (section 9.4), 38.1 ps in top-route-9, and searches
        port paths apart from register paths.
      - flat timing, func and shift at FF
-     - passes, top-route-8: flat hold +5.1 ps, inside a lane
+     - passes, top-route-9: flat hold +5.3 ps at FF in both modes
    * - DR-25
      - The GDS writer puts the time of writing in each file, so a rebuilt
        lane GDS differs from the signed-off one and the top's levels check
