@@ -112,13 +112,14 @@ export ROUTE_ADJUSTMENT   = 0.25
 # In top-route-1 iterations 0 and 1 took 15 and 18 minutes and left 1,131
 # violations; the router now runs up to 30 iterations.
 export ROUTE_ITERATIONS   = 30
-# The electrical repair on the first route's parasitics. Without it, the
-# placement repeater wire4333 ended over the 320 ps slew limit in
-# top-route-9 (_16213_/A 336 ps at sign-off), and an OAI21xp5 read 421 ps
-# at global route in the trial of the far-load tree. On that trial's
-# database it took 105 s at 4 threads and left no slew violation (it had
-# not finished after 17 minutes single-threaded in top-route-1).
-export ROUTE_REPAIR_DESIGN = 1
+# The electrical repair on the first route's parasitics had not finished
+# after 17 minutes at the top (single-threaded), so there the repeaters of
+# the placement stage carry a slew and capacitance margin instead.
+export ROUTE_REPAIR_DESIGN = 0
+# A buffer over this load slew with global-route parasitics is sized up two
+# steps (global_route.tcl). In top-route-9 the placement repeater wire4333
+# read 358 ps here and 336 ps at sign-off, against 320 ps.
+export ROUTE_SLEW_TARGET  = 290
 
 # ------------------------------------------------------------ finish
 # Each threshold flavour needs fill of its own implant.

@@ -34,6 +34,42 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
 }
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]
+
+# ---------------------------------------------------------------- slew sizing
+# Without the electrical repair, a repeater of the placement stage can end
+# over the slew limit on its routed wire: in top-route-9 wire4333 (BUFx3)
+# gave _16213_/A 336 ps at sign-off against 320 ps (358 ps here). A signal
+# buffer with a load pin over ROUTE_SLEW_TARGET ps with global-route
+# parasitics at SS takes the buffer two sizes up in its own flavour.
+if {[info exists ::env(ROUTE_SLEW_TARGET)] && $::env(ROUTE_SLEW_TARGET) ne ""} {
+  estimate_parasitics -global_routing
+  set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$out getName]] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set index [lsearch $sizes $size]
+    if {$worst <= $::env(ROUTE_SLEW_TARGET) || $index < 0} {
+      continue
+    }
+    set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]_ASAP7_75t_$flavour
+    replace_cell [$inst getName] $bigger
+    puts "route: slew [$inst getName] $master -> $bigger ([format %.1f $worst] ps)"
+    incr sized
+  }
+  puts "route: $sized buffers sized up for slew over $::env(ROUTE_SLEW_TARGET) ps"
+}
+
 legalise
 check_placement -verbose
 global_connect
