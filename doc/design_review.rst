@@ -310,7 +310,8 @@ added DR-20 to DR-22.
      - serious
      - A tree net with a buffer load over 200 ps with placement parasitics
        gets its loads beyond 100 um on a repeater at the nearest of them
-       (``cts.tcl``), and the top's route stage runs its electrical repair
-       again.
+       (``cts.tcl``), and the route stage sizes up buffers over 290 ps of
+       load slew (``global_route.tcl``).
      - sign-off electrical and slack checks of the top
-     - open: judged at global route only (route record, section 18)
+     - passes in top-route-10, a stage run on top-route-9's placement:
+       no slew pin over, setup +13.9 ps; no clean run yet

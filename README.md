@@ -20,27 +20,27 @@ SIGNOFF PASS (28 checks). The top, top-route-9, passes its port skew
 (+15.0 ps), DRC, LVS, IR drop, levels and its goals, and fails on two
 checks. Setup misses by 38.7 ps at SS on one read address path of the
 reorder buffer, and 11 pins exceed the 320 ps slew limit, nine of them on
-one clock net that runs from the spine to the east band unbuffered.
-Every project script passes on that run except flat timing in func at SS,
-which misses on the same path: scan shift at both levels, four-state on
-RTL and the top's netlist, the floorplan check with its fault run, the
-comparison of each lane port group with the lane's Liberty view and the
-hand-off SDC check. The misses stand in `signoff/pending` with their
-figures and causes. The release bars (`signoff run --release`) on the
+one clock net that runs from the spine to the east band unbuffered. Every
+project script passes on that run except flat timing in func at SS, which
+misses on the same path. The release bars (`signoff run --release`) on the
 same build give SIGNOFF PASS for the lane (29 checks) and fail the top on
-the same checks as its sign-off and on no other. Release 1.0 waits for a
-run in which both levels pass. The RTL is frozen (section below).
+the same checks as its sign-off and on no other.
+
+The flow now puts the far loads of a slow clock tree net on a repeater and
+sizes up slow buffers at global route. Built that way from top-route-9's
+placement in a stage run, not a clean one, the top (top-route-10, route
+record section 18) passes every sign-off check (setup +13.9 ps, hold
++15.0 ps, port skew 45.2 ps, no slew pin over) apart from a stale pending
+row, and flat timing passes with 0.5 ps of setup to spare. The pending
+rows of top-route-9 were removed with that change. A clean `make signoff`
+of the current flow is the next run, and release 1.0 waits for it. The RTL is frozen (section below).
 
 Open items of the work so far:
 
-- The top's setup and slew misses (above). From commit 63abadc the clock
-  tree puts the far loads of each slow tree net on a repeater, and the
-  top's route stage runs its electrical repair again. A trial on
-  top-route-9's placement removed every clock slew miss at global route
-  and brought the port registers within 29.1 ps of their mean, but its
-  worst setup there, -36.1 ps on the input path into
-  `u_ingress.ready_q`, is no better (route record, section 18). Neither
-  change has been through a clean run.
+- The top's setup and slew misses of top-route-9 (above), repaired in
+  top-route-10 but not yet in a clean run. Flat setup there has 0.5 ps to
+  spare, on the register-crossing path from `u_reg_cfg.addr_q[2]` into
+  `u_reg_core.snapshot[23]`, which is also the top's own worst.
 - The top's detailed placement gave a database that differs from the
   clean run's (0.1 um of wire length) when run again on identical inputs,
   so a stage rerun of the top is not a byte-for-byte copy of a clean run.
