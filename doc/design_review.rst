@@ -314,4 +314,4 @@ added DR-20 to DR-22.
        load slew (``global_route.tcl``).
      - sign-off electrical and slack checks of the top
      - passes in top-route-10, a stage run on top-route-9's placement:
-       no slew pin over, setup +13.9 ps; no clean run yet
+       SIGNOFF PASS, no slew pin over, setup +13.9 ps; no clean run yet

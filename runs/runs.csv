@@ -24,4 +24,4 @@ top-route-7,jpb,GDS (own extraction),+21.6,0,+13.0,0,0,44579,e2bfbb2
 top-route-8,jpb,GDS (own extraction; sign-off FAIL on port skew),+30.4,0,+15.0,0,0,43905,ba1f645
 lane of top-route-9,jpb_lane,GDS (own extraction; sign-off PASS),+10.0,0,+6.8,0,0,5431,1a62af4
 top-route-9,jpb,GDS (own extraction; sign-off FAIL on setup and slew),-38.7,-138.8,+15.0,0,0,44600,1a62af4
-top-route-10,jpb,GDS (own extraction; stage run on top-route-9's placement; sign-off passes every check but a stale pending row),+2.0,0,+15.0,0,0,44555,16e219f
+top-route-10,jpb,GDS (own extraction; stage run on top-route-9's placement; sign-off PASS),+2.0,0,+15.0,0,0,44555,16e219f

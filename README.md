@@ -27,13 +27,15 @@ same build give SIGNOFF PASS for the lane (29 checks) and fail the top on
 the same checks as its sign-off and on no other.
 
 The flow now puts the far loads of a slow clock tree net on a repeater and
-sizes up slow buffers at global route. Built that way from top-route-9's
-placement in a stage run, not a clean one, the top (top-route-10, route
-record section 18) passes every sign-off check (setup +13.9 ps, hold
-+15.0 ps, port skew 45.2 ps, no slew pin over) apart from a stale pending
-row, and flat timing passes with 0.5 ps of setup to spare. The pending
-rows of top-route-9 were removed with that change. A clean `make signoff`
-of the current flow is the next run, and release 1.0 waits for it. The RTL is frozen (section below).
+sizes up slow buffers at global route (commit 16e219f). Built that way from
+top-route-9's placement in a scratch build, the top (top-route-10, route
+record section 18) gives SIGNOFF PASS (29 checks; setup +13.9 ps, hold
++15.0 ps, port skew 45.2 ps, no slew pin over), the lane again gives
+SIGNOFF PASS, and every project script passes, flat timing with 0.5 ps of
+setup to spare. That result comes from stage runs, not from one clean
+`make signoff`, so the design is still not signed off. A clean `make
+signoff` of the current flow is the next run, and release 1.0 waits for
+it. The RTL is frozen (section below).
 
 Open items of the work so far:
 
