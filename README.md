@@ -33,9 +33,10 @@ record section 18) gives SIGNOFF PASS (29 checks; setup +13.9 ps, hold
 +15.0 ps, port skew 45.2 ps, no slew pin over), the lane again gives
 SIGNOFF PASS, and every project script passes, flat timing with 0.5 ps of
 setup to spare. That result comes from stage runs, not from one clean
-`make signoff`, so the design is still not signed off. A clean `make
-signoff` of the current flow is the next run, and release 1.0 waits for
-it. The RTL is frozen (section below).
+`make signoff`, so the design is still not signed off. The pending list
+(`signoff/pending`) is empty, since top-route-10 leaves no miss to list. A
+clean `make signoff` of the current flow is the next run, and release 1.0
+waits for it. The RTL is frozen (section below).
 
 Open items of the work so far:
 
