@@ -42,8 +42,11 @@ Open items of the work so far:
 
 - The top's setup and slew misses of top-route-9 (above), repaired in
   top-route-10 but not yet in a clean run. Flat setup there has 0.5 ps to
-  spare, on the register-crossing path from `u_reg_cfg.addr_q[2]` into
-  `u_reg_core.snapshot[23]`, which is also the top's own worst.
+  spare, on the output path from a walker register of `u_lane3` to
+  `scan_out[23]`, which the top's sign-off reads at +37.5 ps: flat timing
+  counts output budgets from a clock reference 39.6 ps earlier than the
+  top's, and the flow gives output ports no setup margin for it (route
+  record, section 18).
 - The top's detailed placement gave a database that differs from the
   clean run's (0.1 um of wire length) when run again on identical inputs,
   so a stage rerun of the top is not a byte-for-byte copy of a clean run.
