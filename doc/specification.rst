@@ -549,6 +549,32 @@ offset is 35.9 ps at FF: a top reference at 308.9 ps against a mean of
 273.0 ps over 12,624 registers (3,088 in the top and 2,384 in each lane,
 whose mean latency from its pin is 129.3 ps).
 
+9.5 Setup target of top output paths
+------------------------------------
+
+The same two references set the setup of a path into a top output port
+that ``core_clk`` times, the other way round: the port's required time
+counts from the reference register, so the earlier flat reference leaves
+such a path less setup slack flat than at the top, by the offset at SS.
+In top-route-10 the path from a walker register of ``u_lane3`` to
+``scan_out[23]`` read +37.5 ps in the top's sign-off and +0.5 ps flat,
+with the same arrival at the port within 3 ps and references of 537.4 ps
+and 497.8 ps of clock network delay.  The top's ECO stage therefore
+computes the offset at SS as in section 9.4, from the lane's register
+count and mean latency at SS, and brings every ``core_clk`` output port
+to 10 ps of setup plus the offset, by threshold swaps of the cells on its
+path between the lane pin or launching register and the port.  The ECO
+reads its parasitics before the constraints, as sign-off does, so that
+the budgets count from the register that sign-off takes as the
+reference; read the other way round, the reference is chosen on the
+unextracted wires, and ``scan_out[23]`` read 49.4 ps in the ECO against
+37.5 ps in sign-off.  A port path at its target shows about 10 ps of
+setup in flat timing; on top-route-10's routed database the ECO swapped
+three buffers on the path to ``scan_out[23]`` (38.5 ps to 59.2 ps in the
+ECO), and flat timing of that netlist read +21.3 ps there.  Input
+ports gain setup flat and output ports hold, so neither needs a target of
+its own.
+
 10. Power
 =========
 

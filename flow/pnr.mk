@@ -61,7 +61,7 @@ SDC_jpb_lane     := $(LANE_SDC)
 SDC_jpb          := $(TOP_SDC)
 REPORT_SCRIPTS   := $(PNR)/picture.tcl $(PNR)/picture.py $(PNR)/spine.tcl
 LANE_VIEWS       := $(LANE_DIR)/jpb_lane.lef $(LANE_DIR)/jpb_lane_slow.lib $(LANE_DIR)/jpb_lane_fast.lib $(LANE_DIR)/jpb_lane_typ.lib \
-                    $(LANE_DIR)/jpb_lane_fast.clock
+                    $(LANE_DIR)/jpb_lane_fast.clock $(LANE_DIR)/jpb_lane_slow.clock
 
 $(eval $(call stage,jpb_lane,1_scan,,$(PNR)/read_netlist.tcl $(PNR)/scan_swap.py,$(PNR_LANE_NETLIST) $(DONT_USE)))
 $(eval $(call stage,jpb_lane,2_floorplan,1_scan,$(PNR)/floorplan.py $(PNR)/taps.tcl))
@@ -87,8 +87,8 @@ ROUTE_SCRIPT_jpb      := $(PNR)/route_hold.tcl
 define routed
 $(eval $(call stage,$(1),8_cts,7_detail_place,$(ROUTE_SCRIPTS),$(SDC_$(1)) $(subst func,shift,$(SDC_$(1))) $(DONT_USE)))
 $(eval $(call stage,$(1),9_global_route,8_cts,$(PNR)/global_route.tcl,$(SDC_$(1)) $(DONT_USE)))
-$(eval $(call stage,$(1),10_detail_route,9_global_route,$(ROUTE_SCRIPT_$(1))))
-$(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl $(PNR)/eco_apply.py,$(SDC_$(1)) $(DONT_USE)))
+$(eval $(call stage,$(1),10_detail_route,9_global_route,$(ROUTE_SCRIPT_$(1)),$(PNR)/flat_offset.tcl))
+$(eval $(call stage,$(1),11_eco,10_detail_route,$(PNR)/eco.tcl $(PNR)/eco_apply.py,$(SDC_$(1)) $(DONT_USE) $(PNR)/flat_offset.tcl))
 $(eval $(call stage,$(1),final,11_eco,$(PNR)/finish.tcl,$(SDC_$(1)) $(PNR)/picture.tcl $(PNR)/picture.py))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(PNR)/gds.sh $(PNR)/gds.py $(2)
@@ -116,7 +116,7 @@ define views
 $(BUILD)/$(1)/stamps/abstract: $(SDC_$(1)) FORCE
 	@$(PYTHON) $(PNR)/stamp.py $$@ $$(PNR_COMMON) flow/$(1)/config.mk $(PNR)/abstract.tcl $(PNR)/view_tables.tcl $(PNR)/view_tables.py $(SDC_$(1))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.clock &: $(BUILD)/$(1)/stamps/abstract $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.clock $(BUILD)/$(1)/$(1)_slow.clock &: $(BUILD)/$(1)/stamps/abstract $(BUILD)/$(1)/final.odb
 	rm -f $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_*.clock
 	mkdir -p $(BUILD)/$(1)/logs
 	( $(call view_corner,$(1),SLOW,slow) ) > $(BUILD)/$(1)/logs/views_slow.out 2>&1 & \

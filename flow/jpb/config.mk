@@ -16,6 +16,8 @@ export MACRO_TYP_LIBS     = $(BUILD)/jpb_lane/jpb_lane_typ.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # the lane's register count and mean clock latency at FF (route_hold.tcl)
 export LANE_CLOCK_FILE    = $(BUILD)/jpb_lane/jpb_lane_fast.clock
+# and at SS (eco.tcl, output port swaps)
+export LANE_SLOW_CLOCK_FILE = $(BUILD)/jpb_lane/jpb_lane_slow.clock
 
 # ------------------------------------------------------------ scan swap
 export SCAN_ENABLE_PORT   = scan_en

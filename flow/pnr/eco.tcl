@@ -13,12 +13,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/eco.spef
 
-read_constraints
-set_dont_use_list
+# The parasitics are read before the constraints, as sign-off reads them,
+# so that the port budgets count from the register that sign-off takes as
+# the mean clock reference: read before the parasitics, the top's reference
+# in top-route-10 was another register, and scan_out[23] read 49.4 ps here
+# against 37.5 ps in sign-off.
 suppress_message STA 1652
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/eco.spef
 }
+read_constraints
+set_dont_use_list
 report_to eco_before.rpt {
   report_worst_slack -max
   report_worst_slack -min
@@ -310,6 +315,82 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: $hold_swaps hold swaps, [llength $hold_left] endpoints left under $hold_target ps"
 foreach entry $hold_left {
   puts "eco: hold left $entry"
+}
+
+# ---------------------------------------------------------------- output port swaps
+# Flat timing counts the top's port budgets from an earlier clock reference
+# than the top does (flat_offset.tcl), so a path into a core_clk output port
+# shows less setup slack flat than here, by the offset at SS (specification
+# 9.5; top-route-10: scan_out[23] at +37.5 ps here and +0.5 ps flat). At a
+# level with lanes, each such path under setup_floor plus the offset gets
+# the cells of its data path swapped to the next faster threshold flavour,
+# from the port back to the launching register, until it reaches its target.
+# A swap stays only if the port gains and no pin that the cell drives or
+# clocks loses hold below the smaller of its slack before and hold_floor,
+# or setup below the smaller of its slack before and setup_floor. Registers
+# keep their flavour (specification, cell list).
+if {[info exists ::env(LANE_SLOW_CLOCK_FILE)] && $::env(LANE_SLOW_CLOCK_FILE) ne ""} {
+  source flow/pnr/flat_offset.tcl
+  set flat [flat_clock_offset slow $::env(LANE_SLOW_CLOCK_FILE)]
+  set port_target [expr {$setup_floor + [dict get $flat offset]}]
+  puts [format "eco: core_clk at SS: top mean %.1f ps over %d registers, reference %.1f ps, flat mean %.1f ps over %d registers" \
+    [dict get $flat top_mean] [dict get $flat top_count] [dict get $flat top_reference] [dict get $flat flat_mean] [dict get $flat count]]
+  set work {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -slack_max $port_target \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint_clock]] ne "core_clk"} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential] \
+            && [lsearch -exact $cells $inst] < 0} {
+        set cells [linsert $cells 0 $inst]
+      }
+    }
+    lappend work [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  puts [format "eco: %d core_clk output ports under their setup target of %.1f ps" [llength $work] $port_target]
+  set port_swaps 0
+  set port_left {}
+  foreach item $work {
+    lassign $item port_name cells
+    foreach inst $cells {
+      set setup0 [get_property [get_ports $port_name] slack_max]
+      if {$setup0 >= $port_target} {
+        break
+      }
+      set before [$inst getMaster]
+      set faster [faster_master $before $dont_use]
+      if {$faster eq ""} {
+        continue
+      }
+      set pins [judged_pins $inst]
+      lassign [worst_slacks $pins] pin_setup0 pin_hold0
+      $inst swapMaster $faster
+      set setup1 [get_property [get_ports $port_name] slack_max]
+      lassign [worst_slacks $pins] pin_setup1 pin_hold1
+      if {$setup1 <= $setup0 || $pin_hold1 < min($pin_hold0, $hold_floor) \
+            || $pin_setup1 < min($pin_setup0, $setup_floor)} {
+        $inst swapMaster $before
+        continue
+      }
+      puts [format "eco: port %s %s -> %s at %s (setup %.1f to %.1f, hold %.1f to %.1f)" \
+        [$inst getName] [$before getName] [$faster getName] $port_name $setup0 $setup1 $pin_hold0 $pin_hold1]
+      incr port_swaps
+    }
+    set setup_end [get_property [get_ports $port_name] slack_max]
+    if {$setup_end < $port_target} {
+      lappend port_left [format "%s %.1f" $port_name $setup_end]
+    }
+  }
+  puts "eco: $port_swaps output port swaps, [llength $port_left] ports left under [format %.1f $port_target] ps"
+  foreach entry $port_left {
+    puts "eco: port left $entry"
+  }
 }
 
 proc pin_shapes {master} {

@@ -39,44 +39,15 @@ report_to route_hold_before.rpt {
 set target      15.0
 set setup_floor 10.0
 
-# Flat timing counts the port budgets from the register nearest the mean
-# clock arrival of the whole design, lanes included, and the top from the
-# one nearest its own registers' mean. The lanes' registers are clocked
-# earlier, so a path from a core_clk input port loses the difference in
-# flat timing, and it aims that much higher at FF. The lanes have no
-# cfg_clk register.
-proc fast_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {[dict get $times core_clk fast] * 1e12}]
-}
-lassign [::clock_arrival::measure core_clk] clock_name top_pins top_means
-set top_count [dict size $top_pins]
-set top_mean [expr {[dict get $top_means fast] * 1e12}]
-set reference [lindex [at_mean_arrival core_clk] end]
-set top_reference [fast_arrival $reference]
-set lane_count 0
-set lane_mean 0.0
-set lanes_file [open $::env(LANE_CLOCK_FILE)]
-foreach line [split [read $lanes_file] "\n"] {
-  if {[lindex $line 0] eq "core_clk"} {
-    lassign $line clock_name lane_count lane_mean
-  }
-}
-close $lanes_file
-if {$lane_count == 0} {
-  error "route: no core_clk registers in $::env(LANE_CLOCK_FILE)"
-}
-set sum [expr {$top_count * $top_mean}]
-set count $top_count
-foreach lane_pin [get_pins -of_objects [get_cells -filter "ref_name == jpb_lane"] -filter "name == core_clk"] {
-  set sum [expr {$sum + $lane_count * ([fast_arrival $lane_pin] + $lane_mean)}]
-  incr count $lane_count
-}
-set flat_mean [expr {$sum / $count}]
-set port_offset [expr {max(0.0, $top_reference - $flat_mean)}]
+# Flat timing counts the port budgets from an earlier clock reference than
+# the top (flat_offset.tcl), so a path from a core_clk input port loses the
+# difference in flat timing, and it aims that much higher at FF.
+source flow/pnr/flat_offset.tcl
+set flat [flat_clock_offset fast $::env(LANE_CLOCK_FILE)]
+set port_offset [dict get $flat offset]
 set port_target [expr {$target + $port_offset}]
 puts [format "route: core_clk at FF: top mean %.1f ps over %d registers, reference %.1f ps, flat mean %.1f ps over %d registers" \
-  $top_mean $top_count $top_reference $flat_mean $count]
+  [dict get $flat top_mean] [dict get $flat top_count] [dict get $flat top_reference] [dict get $flat flat_mean] [dict get $flat count]]
 puts [format "route: hold target %.1f ps, %.1f ps from input ports" $target $port_target]
 set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
