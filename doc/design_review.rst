@@ -315,3 +315,20 @@ added DR-20 to DR-22.
      - sign-off electrical and slack checks of the top
      - passes in top-route-10, a stage run on top-route-9's placement:
        SIGNOFF PASS, no slew pin over, setup +13.9 ps; no clean run yet
+   * - DR-30
+     - Flat timing counts the top's port budgets from a clock reference
+       about 40 ps earlier than the top's own (section 9.4 of the
+       specification), which leaves a ``core_clk`` output port that much
+       less setup flat. The flow gave output ports no margin for it, and
+       ``scan_out[23]`` read +37.5 ps in the top's sign-off and +0.5 ps
+       flat (top-route-10). The ECO also read its constraints before its
+       parasitics, so that its port budgets counted from another register
+       than sign-off's and read the same port at 49.4 ps.
+     - minor
+     - The top's ECO brings each ``core_clk`` output port to 10 ps of setup
+       plus the offset at SS by threshold swaps on its path, and reads the
+       parasitics first (``eco.tcl``, ``flat_offset.tcl``; specification
+       9.5).
+     - flat timing in func and shift at SS
+     - planned: the ECO on top-route-10's database with the flat timing of
+       its netlist read +21.3 ps there; a clean run is the next run
