@@ -25,3 +25,5 @@ top-route-8,jpb,GDS (own extraction; sign-off FAIL on port skew),+30.4,0,+15.0,0
 lane of top-route-9,jpb_lane,GDS (own extraction; sign-off PASS),+10.0,0,+6.8,0,0,5431,1a62af4
 top-route-9,jpb,GDS (own extraction; sign-off FAIL on setup and slew),-38.7,-138.8,+15.0,0,0,44600,1a62af4
 top-route-10,jpb,GDS (own extraction; stage run on top-route-9's placement; sign-off PASS),+2.0,0,+15.0,0,0,44555,16e219f
+lane of top-route-11,jpb_lane,GDS (own extraction; clean make signoff; sign-off PASS),+10.0,0,+6.8,0,0,5431,b3bec24
+top-route-11,jpb,GDS (own extraction; clean make signoff; sign-off PASS),+2.0,0,+15.0,0,0,44555,b3bec24
