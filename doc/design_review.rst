@@ -313,8 +313,8 @@ added DR-20 to DR-22.
        (``cts.tcl``), and the route stage sizes up buffers over 290 ps of
        load slew (``global_route.tcl``).
      - sign-off electrical and slack checks of the top
-     - passes in top-route-10, a stage run on top-route-9's placement:
-       SIGNOFF PASS, no slew pin over, setup +13.9 ps; no clean run yet
+     - passes in the clean runs top-route-11 and top-route-12: SIGNOFF
+       PASS, no slew pin over 320 ps, setup +13.9 ps
    * - DR-30
      - Flat timing counts the top's port budgets from a clock reference
        about 40 ps earlier than the top's own (section 9.4 of the
@@ -330,5 +330,5 @@ added DR-20 to DR-22.
        parasitics first (``eco.tcl``, ``flat_offset.tcl``; specification
        9.5).
      - flat timing in func and shift at SS
-     - planned: the ECO on top-route-10's database with the flat timing of
-       its netlist read +21.3 ps there; a clean run is the next run
+     - passes in the clean run top-route-12: flat setup +21.3 ps at
+       ``scan_out[23]`` (+0.5 ps in top-route-11 without the target)

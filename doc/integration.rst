@@ -132,8 +132,9 @@ derate, so the Liberty figures of paths through them are estimates.
 The kit's extraction rules hold a single corner, so the final stage
 extracts each level once.  Sign-off extracts the layout again for SS, FF
 and TT into ``build/signoff/<level>/parasitics/``, and in the clean run of
-top-route-9 each of those three files equals ``<level>.spef`` apart from
-its date line at both levels.  The hand-off therefore carries ``<level>.spef`` alone, for
+top-route-12 each of those three files equals ``<level>.spef`` apart from
+its date line at both levels (compared with ``diff`` after dropping the
+``*DATE`` line).  The hand-off therefore carries ``<level>.spef`` alone, for
 all three corners.  Sign-off's files are not copied, because ``make
 handoff`` runs ahead of sign-off.
 
@@ -344,9 +345,9 @@ description is written from a lane DEF in which one scan flop is renamed.
 It runs outside CI, because it needs the final lane netlist.
 
 Both scan shift runs passed with their descriptions in the clean run of
-top-route-9 (6 lane chains and 32 top chains shifted intact), and the fault
+top-route-12 (6 lane chains and 32 top chains shifted intact), and the fault
 run passed on lane-route-5.  The other results of that run are given in
-Riobamba-JPB route record, section 17.
+Riobamba-JPB route record, section 20.
 
 9. Figures of the release build
 ===============================
@@ -360,10 +361,9 @@ from the clock port's edge and port slack is taken with the hand-off SDC of
 each mode and corner.  The power and static-drop figures come from
 sign-off's own checks.
 
-The tables below come from the clean run of top-route-9, in which the
-lane is signed off and the top is not: the top misses setup by 38.7 ps on
-one read address path of the reorder buffer and the slew limit on 11 pins
-(Riobamba-JPB route record, section 17).  The top's timing and clock
-figures will change with the repair of those misses.
+The tables below come from the clean run of top-route-12 (commit 932a9eb,
+release 1.0), in which one ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both levels and every project script passed
+(Riobamba-JPB route record, section 20).
 
 .. include:: integration_figures.rst

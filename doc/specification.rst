@@ -814,7 +814,11 @@ estimates.
    probes per cycle               1.0 or more       1.0000        +test=workload, RTL
    results per cycle              0.999 or more     1.00000       +test=workload, RTL
    backlog growth                 16 at most        0.00          +test=workload, RTL
-   SLVT share, lane and top       32% at most       6.9%, 4.9%    top-route-9 (both levels)
+   top setup, SS                  0 ps or more      +13.9 ps      top-route-12 sign-off
+   top hold, FF                   0 ps or more      +15.0 ps      top-route-12 sign-off
+   flat setup, SS                 0 ps or more      +21.3 ps      top-route-12 flat timing
+   flat hold, FF                  0 ps or more      +4.9 ps       top-route-12 flat timing
+   SLVT share, lane and top       32% at most       6.9%, 5.0%    top-route-12 (both levels)
    static IR drop, lane           1.0%              0.27%         lane-route-5 sign-off
-   static IR drop, top            2.0%              1.46%         top-route-9 sign-off
+   static IR drop, top            2.0%              1.46%         top-route-12 sign-off
    =============================  ================  ============  ===========================

@@ -27,3 +27,5 @@ top-route-9,jpb,GDS (own extraction; sign-off FAIL on setup and slew),-38.7,-138
 top-route-10,jpb,GDS (own extraction; stage run on top-route-9's placement; sign-off PASS),+2.0,0,+15.0,0,0,44555,16e219f
 lane of top-route-11,jpb_lane,GDS (own extraction; clean make signoff; sign-off PASS),+10.0,0,+6.8,0,0,5431,b3bec24
 top-route-11,jpb,GDS (own extraction; clean make signoff; sign-off PASS),+2.0,0,+15.0,0,0,44555,b3bec24
+lane of top-route-12,jpb_lane,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0),+10.0,0,+6.8,0,0,5431,932a9eb
+top-route-12,jpb,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0),+2.0,0,+15.0,0,0,44555,932a9eb

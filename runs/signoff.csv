@@ -7,19 +7,19 @@ jpb,bench_result_rate,1
 jpb,bench_steals,0
 jpb,bench_stream_end_ns,127327
 jpb,bench_stream_start_ns,1888.11
-jpb,cell_area_um2,2829.6
+jpb,cell_area_um2,2784.55
 jpb,core_area_um2,65363.5
 jpb,die_area_um2,65881.6
 jpb,excepted_endpoints,372
 jpb,exceptions,14
-jpb,hold_slack_ns,0.015013
+jpb,hold_slack_ns,0.015006
 jpb,max_delays_ns,1.25
 jpb,period_ns,1.25
-jpb,power_mw,166.362
-jpb,setup_slack_ns,-0.03866
+jpb,power_mw,166.28
+jpb,setup_slack_ns,0.013884
 jpb,synth_cells,12092
 jpb,timed_endpoints,16642
-jpb,wire_length_um,252188
+jpb,wire_length_um,253619
 jpb_lane,bench_backlog_growth,0
 jpb_lane,bench_in_flight_peak,70
 jpb_lane,bench_mean_walk,4.4478
