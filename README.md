@@ -10,46 +10,72 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-9)](runs/jpb_route.png)
+![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-12)](runs/jpb_route.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-of commit 1a62af4 with an empty build folder (route record, section 17)
-ran as a single invocation in 2 h 41 min. The lane was rebuilt and ends in
-SIGNOFF PASS (28 checks). The top, top-route-9, passes its port skew
-(58.7 ps at worst against 62.5 ps, the miss of top-route-8), hold
-(+15.0 ps), DRC, LVS, IR drop, levels and its goals, and fails on two
-checks. Setup misses by 38.7 ps at SS on one read address path of the
-reorder buffer, and 11 pins exceed the 320 ps slew limit, nine of them on
-one clock net that runs from the spine to the east band unbuffered. Every
-project script passes on that run except flat timing in func at SS, which
-misses on the same path. The release bars (`signoff run --release`) on the
-same build give SIGNOFF PASS for the lane (29 checks) and fail the top on
-the same checks as its sign-off and on no other.
+The design is **signed off** at both levels. One `make signoff` from a
+clean checkout of commit 932a9eb with an empty build folder
+(`RUN_NAME=top-route-12`, route record section 20) ran as a single
+invocation in 2 h 51 min at 8 threads and ended in SIGNOFF PASS for the
+lane `jpb_lane` (28 checks) and the top `jpb` (29 checks), with the lock
+check judged at both levels. Every project script passed on that build:
+flat timing of the top with its lanes in both modes at SS and FF (setup
++21.3 ps, hold +4.9 ps), the comparison of the 22 lane port groups with
+the lane's timing view, scan shift at both levels against the scan chain
+descriptions, four-state on RTL and on the top's netlist, the floorplan
+check of both final databases with its fault run, and the hand-off SDC
+against sign-off (12 of 12 within 1 ps). The release bars (`signoff run
+--release`) on that build are given in the section "Release 1.0". The
+pending list (`signoff/pending`) is empty. The RTL is frozen (section
+below).
 
-The flow now puts the far loads of a slow clock tree net on a repeater and
-sizes up slow buffers at global route (commit 16e219f). Built that way from
-top-route-9's placement in a scratch build, the top (top-route-10, route
-record section 18) gives SIGNOFF PASS (29 checks; setup +13.9 ps, hold
-+15.0 ps, port skew 45.2 ps, no slew pin over), the lane again gives
-SIGNOFF PASS, and every project script passes, flat timing with 0.5 ps of
-setup to spare. That result comes from stage runs, not from one clean
-`make signoff`, so the design is still not signed off. The pending list
-(`signoff/pending`) is empty, since top-route-10 leaves no miss to list. A
-clean `make signoff` of the current flow is the next run, and release 1.0
-waits for it. The RTL is frozen (section below).
+An earlier clean run of commit b3bec24 (top-route-11, route record
+section 19) also passed at both levels with every project script, but
+with only 0.5 ps of flat setup on the output path to `scan_out[23]`;
+932a9eb adds the ECO's setup target for output ports that took it to
++21.3 ps.
 
-Open items of the work so far:
+## Release 1.0
 
-- The top's setup and slew misses of top-route-9 (above), repaired in
-  top-route-10 but not yet in a clean run. Flat setup there has 0.5 ps to
-  spare, on the output path from a walker register of `u_lane3` to
-  `scan_out[23]`, which the top's sign-off reads at +37.5 ps: flat timing
-  counts output budgets from a clock reference 39.6 ps earlier than the
-  top's, and the flow gives output ports no setup margin for it (route
-  record, section 18).
-- The top's detailed placement gave a database that differs from the
-  clean run's (0.1 um of wire length) when run again on identical inputs,
-  so a stage rerun of the top is not a byte-for-byte copy of a clean run.
+Release 1.0 is commit 932a9eb, tagged `v1.0`: the commit of the clean
+sign-off run top-route-12. Later commits change only records and
+documents (this README, the route record, the review table, the
+specification's results and the integration figures), not any input of
+the build.
+
+| run | what was run | result |
+|---|---|---|
+| sign-off, top-route-12 | `make signoff RUN_NAME=top-route-12` from a clean clone of 932a9eb with an empty build folder | SIGNOFF PASS `jpb_lane` (28 checks), SIGNOFF PASS `jpb` (29 checks), every project script passes |
+| release bars | `signoff run signoff/jpb_lane.toml --release` and `signoff run signoff/jpb.toml --release` on the same build, each into a folder of its own | SIGNOFF PASS `jpb_lane` (29 checks, its record among them); SIGNOFF PASS `jpb` (30 checks), on its second run: the first failed only its record check, which had read the commit's `runs/signoff.csv` (top-route-9's figures) in place of the run's own (route record section 20) |
+
+To rebuild and check the release, a user runs, in a clone of tag `v1.0`
+placed beside the project's reference documents (so that the sign-off
+command can compare the locked limits) and with an empty `build/`:
+
+```
+make signoff RUN_NAME=<name>   # both levels to GDS, hand-off, sign-off, project scripts (about 3 h at 8 threads)
+make -j2 release               # the release bars on the same build
+make ci                        # the test command (about 6 min)
+```
+
+`make signoff` stops on the first failing step and ends with `signoff:
+every step passed`. The hand-off views of both levels are then in
+`build/handoff/` (Riobamba-JPB integration notes, section 2). The layout
+is repeatable from the clock tree on: every stage of the lane, and every
+stage of the top apart from its detailed placement (first open item
+below), came out byte for byte the same in the clean runs of b3bec24 and
+932a9eb up to the ECO, where 932a9eb's flow differs.
+
+## Open items and known weaknesses
+
+- The top's placement stage is not repeatable: on the same inputs its
+  mirroring step (`optimize_mirroring`) gives one of two databases (wire
+  length 216,877.0 um in top-route-11, 216,877.1 um in top-route-12). The clock tree stage's legalisation puts every
+  cell back into its orientation from before the mirroring, so both gave
+  the same tree database and the final layout does not depend on it
+  (route record sections 19 and 20); the mirroring step gains nothing in
+  the final layout.
+- Flat timing's worst hold, +4.9 ps at FF, lies inside `u_lane3` between
+  two of its own registers; the lane's own sign-off reads +6.8 ps there.
 - The default draw of mutants leaves no survivor at either level. The draw
   of `--seed 2` leaves two at the top and four in the lane. Two change only
   what the specification leaves free (the order of the write crossbar's
@@ -64,11 +90,11 @@ Open items of the work so far:
   levels" gives each with its place.
 - The workload run makes no steals, so the steal-bound assertion is judged
   only in the runs that make them (split, steal_queue, lanes).
-- Commits after 1a62af4 add the result reset proof (`make
-  formal-result-reset`) and documents; they change no build input.
 - The steal arbiter's service order and victim choice, the reorder banks'
   rotation and the old word on a reorder-buffer collision are not checked
   by any run (Riobamba-JPB interface, section 6).
+- Timing, power and IR figures through the SRAMs rest on their
+  typical-only views with a 10% derate, so they are estimates.
 
 ## RTL freeze
 
@@ -89,7 +115,8 @@ Changes since the freeze, each with its reason:
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measured figures. Paths through the SRAMs rest on their typical-only views,
+measured figures; the layout figures come from the clean run of release
+1.0 (top-route-12, commit 932a9eb). Paths through the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | measured | run, commit |
@@ -98,22 +125,22 @@ so those timing figures are estimates.
 | testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 |
 | mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") |
 | coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off in the clean run of 1a62af4 (top-route-9) |
-| top setup and hold | >= 0 | setup -38.7 ps at SS in func (6 of 8,213 endpoints, one ROB read address path): **fails**; +201.1 ps at TT, +288.6 ps at FF, +767.8 ps in shift; hold +15.0 ps | top sign-off, top-route-9 (clean run of 1a62af4) |
-| top port skew | <= 62.5 ps | 58.7 ps at worst | top sign-off, top-route-9 |
-| top slew | <= 320 ps | 11 pins over at SS, worst 407.3 ps at `sram_clkbuf_14/A`: **fails** | top sign-off, top-route-9 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-9 |
-| top flat timing | >= 0 | setup -38.7 ps (func, SS, the path of the top's own miss): **fails**; hold +5.3 ps (func and shift, FF); every lane port group at or below flat through the lane's view | `make flat-timing`, top-route-9 |
-| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, top-route-9 |
-| lane routing, DRC, LVS | clean | clean | lane sign-off, top-route-9 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane sign-off, top-route-9 |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, top-route-12 (clean run of 932a9eb) |
+| top setup and hold | >= 0 | setup +13.9 ps at SS in func, +181.8 ps at TT, +272.2 ps at FF, +768.8 ps in shift at SS; hold +15.0 ps at FF | top sign-off, top-route-12 (clean run of 932a9eb) |
+| top port skew | <= 62.5 ps | 45.2 ps at worst | top sign-off, top-route-12 |
+| top slew | <= 320 ps | no pin over in either mode at SS, TT or FF; worst 307.9 ps at SS (`_13350_/A2`) | top sign-off, top-route-12 |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-12 |
+| top flat timing | >= 0 | setup +21.3 ps (func, SS, at `scan_out[23]`), +768.8 ps in shift; hold +4.9 ps (func and shift, FF, inside `u_lane3`); every lane port group at or below flat through the lane's view | `make flat-timing`, top-route-12 |
+| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, top-route-12 |
+| lane routing, DRC, LVS | clean | clean | lane sign-off, top-route-12 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane sign-off, top-route-12 |
 | top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 4.9% of 21,135; none sequential or in the clock tree at either level (top-route-9) | runs/cell_record.csv |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 5.0% of 20,681; none sequential or in the clock tree at either level (top-route-12) | runs/cell_record.csv |
 | total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.33% on VDD, 1.46% on VSS (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-9 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-9) | `make scan-shift-* four-state-*` |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.46% at worst (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-12 |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-12) | `make scan-shift-* four-state-*` |
 
 ## Layout of the repository
 
