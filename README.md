@@ -194,7 +194,9 @@ command among them, and the one-minute load average was 17.5 in the median
 and 23.8 at most, about 3.2 CPUs of it from CI itself. A run on commit 2d9c622 took 12 min 15 s at a median load of
 10.9, and one on commit 1a62af4 on a later machine of the same kind took
 7 min 34 s, beside the first half hour of a `make signoff`. On commit
-58aae91 it took 5 min 14 s, beside a detailed route at 8 threads. The steps of the run on d09aa4b:
+58aae91 it took 5 min 14 s, beside a detailed route at 8 threads. On commit 296c2fe
+(release 1.0's documents) it took 5 min 13 s from a fresh clone with an
+empty home folder and an empty build folder, with no other job running. The steps of the run on d09aa4b:
 
 | step of `make ci` | seconds |
 |---|---|
