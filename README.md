@@ -59,7 +59,7 @@ make ci                        # the test command (about 6 min)
 
 `make signoff` stops on the first failing step and ends with `signoff:
 every step passed`. The hand-off views of both levels are then in
-`build/handoff/` (Riobamba-JPB integration notes, section 2). The layout
+`build/handoff/` (Riobamba-JPB integration notes, section 5). The layout
 is repeatable from the clock tree on: every stage of the lane, and every
 stage of the top apart from its detailed placement (first open item
 below), came out byte for byte the same in the clean runs of b3bec24 and
@@ -69,8 +69,8 @@ below), came out byte for byte the same in the clean runs of b3bec24 and
 
 - The top's placement stage is not repeatable: on the same inputs its
   mirroring step (`optimize_mirroring`) gives one of two databases (wire
-  length 216,877.0 um in top-route-11, 216,877.1 um in top-route-12). The clock tree stage's legalisation puts every
-  cell back into its orientation from before the mirroring, so both gave
+  length 216,877.0 um in top-route-11, 216,877.1 um in top-route-12). The
+  clock tree stage's legalisation puts every cell back into its orientation from before the mirroring, so both gave
   the same tree database and the final layout does not depend on it
   (route record sections 19 and 20); the mirroring step gains nothing in
   the final layout.
