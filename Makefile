@@ -17,23 +17,27 @@ include tb/tb.mk
 include flow/flow.mk
 include tests/tests.mk
 include tests/formal/formal.mk
+include flow/eco1/eco1.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command.  Each step stops the run on a failure.
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function ci-cells ci-place check-place-fault check-floorplan-fault ci-early check-own-fault
-	@echo "ci: 7 passed, 0 failed"
+ci: eco-source ci-function ci-cells ci-place check-place-fault check-floorplan-fault ci-early check-own-fault
+	@echo "ci: 8 passed, 0 failed"
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/jpb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb-function
 	signoff run signoff/jpb_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb_lane-function
+	signoff run signoff/jpb_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/jpb_eco1-function
 
 ci-cells: check-cells-fault cells-record
 
-ci-early: $(BUILD)/jpb_lane/5_global_place.odb $(BUILD)/jpb/synth.v
+ci-early: $(BUILD)/jpb_lane/5_global_place.odb $(BUILD)/jpb/synth.v $(ECO_NETLIST)
 	signoff run signoff/jpb_lane.toml --early $(BUILD)/jpb_lane/5_global_place.odb -j $(THREADS) --out $(CI_OUT)/jpb_lane-early
 	signoff run signoff/jpb.toml --early $(BUILD)/jpb/synth.v -j $(THREADS) --out $(CI_OUT)/jpb-early
+	signoff run signoff/jpb_eco1.toml --early $(ECO_NETLIST) -j $(THREADS) --out $(CI_OUT)/jpb_eco1-early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -45,7 +49,9 @@ clean:
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift-lane scan-shift-top \
                  four-state-rtl four-state-top check-floorplan-final check-floorplan-final-fault \
-                 check-handoff-sdc
+                 check-handoff-sdc \
+                 signoff-eco1 flat-timing-eco1 scan-shift-eco1 four-state-rtl-eco1 four-state-eco1 \
+                 check-floorplan-final-eco1 check-floorplan-final-eco1-fault
 
 signoff: handoff
 	@failed=""; \
@@ -62,10 +68,10 @@ signoff-top:
 	signoff run signoff/jpb.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/jpb
 
 # The release bars (nothing may be open) on a build that make signoff has
-# judged, each level into a folder of its own; make -j2 release runs both.
+# judged, each level into a folder of its own; make -j3 release runs all three.
 RELEASE_OUT := $(BUILD)/signoff-release
 .PHONY: release release-lane release-top
-release: release-lane release-top
+release: release-lane release-top release-eco1
 
 release-lane:
 	signoff run signoff/jpb_lane.toml --release -j $(THREADS) --out $(RELEASE_OUT)/jpb_lane

@@ -11,10 +11,11 @@ changes, or budgets) and reported only faults shown with a failing case.
 Every finding, its fix in Riobamba-JPB specification and the test or run that
 covers it are listed in the following table.  In the status column,
 "passes" names the state in which the testbench run or check passed, "done"
-names the flow run that shows the fix (placement figures are estimates), and
-"planned" means that the test or run does not exist yet.  Later changes to
-the architecture are reviewed in the same way.  A second review of the plan
-added DR-20 to DR-22.
+names the flow run that shows the fix (placement figures are estimates),
+"planned" means that the test or run does not exist yet, and "to be run"
+means that no result of it exists yet.  Later changes to the architecture
+are reviewed in the same way.  A second review of the plan added DR-20 to
+DR-22.
 
 .. list-table:: Design review findings
    :header-rows: 1
@@ -332,3 +333,74 @@ added DR-20 to DR-22.
      - flat timing in func and shift at SS
      - passes in the clean run top-route-12: flat setup +21.3 ps at
        ``scan_out[23]`` (+0.5 ps in top-route-11 without the target)
+
+2. ECO 1
+========
+
+The plan of ECO 1, the counter clear of release 1.1 (Riobamba-JPB
+specification, section 16), was reviewed in the same way, with the findings
+in the following table.
+
+.. list-table:: Design review findings of ECO 1
+   :header-rows: 1
+   :widths: 7 33 10 25 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - ECO1-1
+     - An ECO route in a new session on the routed top routes every net
+       again.  Two delay cells in front of scan inputs on the routed
+       database of top-route-6 sent the router's track assignment over all
+       of the top's wires, and its first pass stood at 294,360 violations at
+       40% (route record, section 11).  Routed that way, the ECO gives up
+       the parasitics and margins of release 1.0.
+     - serious
+     - A trial with one buffer on the routed top of release 1.0 decides the
+       method.  If the changed nets alone cannot be routed, the ECO keeps
+       the placement and hold cells of release 1.0 and routes every net
+       again from kept global-route guides, and the route record says so.
+     - the one-buffer routing trial in the route record, with its
+       first-pass violation count, and the ``[frozen]`` figures
+       ``nets_rerouted`` and ``cells_moved`` of the ``jpb_eco1`` sign-off
+     - to be run
+   * - ECO1-2
+     - A donation is delivered in the clear's capture cycle C.
+       STEAL_COUNT goes to 0 in C, but ``steals_q`` takes the donation in C
+       and adds it in C+1, so a read after the ack returns 1 where 0 is
+       due.  NODE_READ_COUNT is off in the same way by the node reads of C,
+       up to 16.
+     - serious
+     - The clear also zeroes the registered sums ``steals_q``,
+       ``noworks_q`` and ``node_reads_q``, so every counter holds exactly
+       the events from C+1 on (Riobamba-JPB specification, section 16.1).
+     - +test=clear with a donation, a no-work reply and node reads in C and
+       in C-1, against the reference model
+     - to be run
+   * - ECO1-3
+     - The clear reaches the enables of the five counter clock gates from
+       the cfg_clk flop ``u_reg_cfg.clear_request``.  The cfg-to-core
+       exception lists only the request synchroniser,
+       ``u_reg_core.ctl_*`` and ``u_reg_core.snapshot*``, so that path is
+       timed as if the two clocks were synchronous, hold at FF included.
+       The SDC of release 1.0 may not change.
+     - serious
+     - The ECO's own copies of both mode SDC files add the counters, the
+       sums and the five gate enables to the cfg-to-core exception, with
+       its bound, no hold check and its reason (Riobamba-JPB
+       specification, section 16.2).
+     - ``jpb_eco1`` sign-off: slack at FF in both modes, crossings check
+     - to be run
+   * - ECO1-4
+     - ``core_reset_n`` also resets every other unit of the top and the
+       lanes, so the planned single gate on the counters' reset net would
+       clear the lanes' tables with the counters, and equivalence with the
+       patched RTL would fail.
+     - minor
+     - A gate in the reset term of each register bit that the clear resets.
+       The planned size is about 200 cells plus hold cells (est.).
+     - ``jpb_eco1`` sign-off: equivalence, ``cells_added`` goal
+     - to be run

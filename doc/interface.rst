@@ -193,25 +193,40 @@ read 0.
 
 .. table:: Register map
 
-   =======  ================  ======  ========  ===========================================
+   =======  ================  ======  ========  ==================================================================
    address  name              access  reset     content
-   =======  ================  ======  ========  ===========================================
+   =======  ================  ======  ========  ==================================================================
    0x000    LANE_ENABLE       RW      0xF       [3:0] enable of lanes 3 to 0
    0x001    QUEUE_THRESHOLD   RW      8         [7:0] queue level for queued-work steals
    0x002    CHAIN_THRESHOLD   RW      4         [10:0] nodes past the midpoint for splits
+   0x003    COUNTER_CLEAR     WO      -         [0] write 1 to clear the counters (added in release 1.1, ECO 1)
    0x010    STATUS            RO      -         [3:0] lane idle, [4] table loaded,
                                                 [26:16] probes in flight
-   0x011    PROBE_COUNT       RO      0         probes accepted since core reset
-   0x012    RESULT_COUNT      RO      0         results sent since core reset
-   0x013    STEAL_COUNT       RO      0         donations delivered since core reset
-   0x014    NOWORK_COUNT      RO      0         no-work replies since core reset
-   0x015    NODE_READ_COUNT   RO      0         node reads of all lanes since core reset
-   =======  ================  ======  ========  ===========================================
+   0x011    PROBE_COUNT       RO      0         probes accepted since core reset or the last counter clear
+   0x012    RESULT_COUNT      RO      0         results sent since core reset or the last counter clear
+   0x013    STEAL_COUNT       RO      0         donations delivered since core reset or the last counter clear
+   0x014    NOWORK_COUNT      RO      0         no-work replies since core reset or the last counter clear
+   0x015    NODE_READ_COUNT   RO      0         node reads of all lanes since core reset or the last counter clear
+   =======  ================  ======  ========  ==================================================================
 
-Counters are 32 bits and wrap.  A core reset clears them; a cfg reset alone
-does not.  STEAL_COUNT, NOWORK_COUNT and NODE_READ_COUNT take in a cycle's
-events one core cycle after that cycle, so a snapshot can miss the events
-of the last cycle before it.
+Counters are 32 bits and wrap.  A core reset and a counter clear zero them,
+and a cfg reset alone does not.  STEAL_COUNT, NOWORK_COUNT and NODE_READ_COUNT take in a
+cycle's events one core cycle after that cycle, so a snapshot can miss the
+events of the last cycle before it.
+
+COUNTER_CLEAR was added in release 1.1 (ECO 1).  It is write-only and reads
+0, like an unmapped address.  A write with bit 0 set zeroes PROBE_COUNT,
+RESULT_COUNT, STEAL_COUNT, NOWORK_COUNT and NODE_READ_COUNT in the
+``core_clk`` cycle C in which the core takes the write, and every counter
+then holds exactly the events from cycle C+1 on.  This includes the three
+counters that take in events late, because the events of cycles C-1 and C
+that are still on their way to them are dropped as well.  Where C falls
+within the life of the write is free, as for a snapshot.  The write is
+acknowledged after the clear, so a read issued after the ack sees only
+events that followed it.  A write with bit 0 clear changes nothing, but it
+is still carried to the core domain and acknowledged after the core has
+taken it, like every other write.  Other bits are ignored.  The clear does
+not change LANE_ENABLE or the thresholds.
 
 A disabled lane receives no new probes and sends no new steal requests, and
 nothing else changes for it.  It finishes the probes in its queue, its walks
@@ -352,7 +367,7 @@ outcome differs.  The assertions are active in every run.
        makes it a write or a read.
      - none, since the case cannot occur
    * - register read in the cycle after the ack of a write of the same
-       register, or a write after a read
+       read-write register, or a write after a read
      - The read returns the written value, because the registers are read
        on the cfg side and the write is acknowledged only after the core
        has taken it over.  A read ahead of a write returns the old value.
@@ -387,6 +402,73 @@ outcome differs.  The assertions are active in every run.
      - ``+test=core_reset``, ``+test=cfg_reset``, ``+test=both_resets``: read
        data against the reset or written values, and the lane idle bits
        against the enables that the core should hold
+   * - events of any kind (probe, result, donation, no-work reply, node
+       read) in the cycle C in which the core takes a counter clear, or in
+       cycle C-1
+     - Dropped.  Every counter holds exactly the events from C+1 on
+       (section 4.2).  The events of C-1 and C that are still on their way
+       to STEAL_COUNT, NOWORK_COUNT and NODE_READ_COUNT are cleared with
+       the counters.
+     - ``+test=clear``: events of every kind in C and in C-1, among them a
+       donation, a no-work reply and node reads, and the counts read after
+       the ack against the reference model
+   * - counter read in the cycle after the ack of a counter clear
+     - The snapshot holds only events after the clear, those from C+1 up
+       to the cycles before the core takes the read (section 4.2).  At the clocks of section 1 the core takes
+       the read at least 40 ``core_clk`` cycles after C.
+     - ``+test=clear``: each counter read right behind a clear's ack,
+       against the reference model
+   * - counter clear right behind another register write, or another write
+       right behind a clear
+     - Each write is carried out on its own, in the order issued.  The clear
+       changes only the counters, and the other write only its register.  A
+       write that follows a clear does not clear the counters again, because
+       the clear is carried only by the transfer of the clear itself.
+     - ``+test=clear``: clears queued behind and ahead of ``LANE_ENABLE``
+       and threshold writes, register values and counts read back against
+       the reference model
+   * - two counter clears back to back
+     - The second clear zeroes the counters again in its own cycle C, and
+       the events between the two clears are dropped.
+     - ``+test=clear``: counts read after the second ack against the
+       reference model
+   * - counter clear presented during a core or cfg reset alone
+     - Acknowledged after the reset and the register copy, like every
+       request (section 4.1).  The register copy does not clear, so the
+       counters are cleared in the cycle C of the clear's own transfer and
+       hold the events from C+1 on.  After a core reset they were also
+       cleared by the reset.
+     - ``+test=clear``: counts read after the ack against the reference
+       model
+   * - core reset alone in any ``cfg_clk`` cycle of a counter clear's
+       handshake
+     - If ``reg_ack`` was given before the reset holds it at 0 (section 5),
+       the clear is complete, and the reset clears the counters again.
+       Otherwise the reset clears both ends of the crossing and drops the
+       transfer, whether or not the core has taken the clear.  The request,
+       which the host still presents, is carried out after the reset and
+       the register copy and acknowledged once.  The counters are zero after
+       the reset in either case, and a read after the ack sees only events
+       after both the reset and the clear.
+     - ``+test=clear``: one ack per clear, counts read after it against the
+       reference model
+   * - cfg reset alone in any ``cfg_clk`` cycle of a counter clear's
+       handshake
+     - If ``reg_ack`` was given before the reset holds it at 0, the clear
+       is complete, and the counters keep counting through the reset.
+       Otherwise the transfer is dropped and carried out again after the
+       reset and the register copy, as in the row above.  If the core had
+       taken the dropped transfer, the counters are cleared twice.  They
+       hold the events from C+1 on, with C the cycle of the repeated
+       transfer.
+     - ``+test=clear``: one ack per clear, counts and register values read
+       after it against the reference model
+   * - counter clear presented in the first ``cfg_clk`` cycle after a
+       core reset, a cfg reset or both resets end
+     - The request waits for the register copy (section 4.1) and then
+       clears as usual.  The counters hold the events from C+1 on.
+     - ``+test=clear``: counts read after the ack against the reference
+       model
 
 The testbench sees only the ports of the top, so its own output cannot show
 that a run reaches a case inside the block.  Counters on the internal
@@ -398,6 +480,10 @@ were not counted, because the checks of those rows force them.  In
 halves of one tag met in one cycle 19 times in ``+test=split``, and an entry
 grant found no entry left only once in each of ``+test=lanes`` and
 ``+test=cfg_reset``.
+
+The rows of the counter clear belong to release 1.1.  Their run,
+``+test=clear`` of the release 1.1 testbench, has not been run yet, and its
+reach inside the block has not been counted.
 
 The following points are not checked by any run:
 

@@ -11,7 +11,8 @@ block walks hash chains in four lanes, moves work between lanes by stealing,
 and returns one result per probe in probe order.  It is built in ASAP7 for
 800 MHz at the slow corner (SS, 0.63 V, 100 C) on the approved cell list of
 section 13.  What is seen at the ports and registers is given in
-Riobamba-JPB interface.
+Riobamba-JPB interface.  Release 1.1 adds a counter clear to release 1.0
+by an ECO on the routed top (section 16).
 
 The design has two levels, listed in the following table.  The lane partition
 is hardened once and placed four times.  Cell counts are those of the first
@@ -245,7 +246,8 @@ usual.
 
 Register writes cross to ``core_clk`` by a toggle handshake with the data
 held, and reads of core status use a snapshot handshake.  The ``ctl_*``
-inputs of the lanes are static between handshakes.
+inputs of the lanes are static between handshakes.  In release 1.1 a
+register write can also clear the counters (section 16).
 
 5. Memories
 ===========
@@ -689,6 +691,12 @@ are listed in the following table.
                        sweep
    +test=registers     every register, requests back to back, reserved addresses, thresholds and
                        counters
+   +test=clear         release 1.1: counter clears in mid-traffic with all five counters moving,
+                       events of every kind in the clear's core cycle and the one before, a read
+                       behind each ack, bit 0 clear, clears back to back and next to other
+                       writes, each reset alone in every cycle of a clear's handshake and a
+                       clear in the first cycle after each reset, counts against the reference
+                       model
    ==================  ========================================================================
 
 Every reset after power-on lasts exactly the minimum of 40 ns, and both of
@@ -822,3 +830,79 @@ estimates.
    static IR drop, lane           1.0%              0.27%         lane-route-5 sign-off
    static IR drop, top            2.0%              1.46%         top-route-12 sign-off
    =============================  ================  ============  ===========================
+
+16. ECO 1 (release 1.1)
+=======================
+
+Release 1.1 adds the register COUNTER_CLEAR, through which software restarts
+the five counters without a core reset, which would also drop the loaded
+table.  The register is given in Riobamba-JPB interface, section 4.2.  It is
+made as a functional ECO on the routed top of release 1.0, and the lane, its
+database and its views are those of release 1.0.  The sources of release 1.0
+stay as they are, and the changes to the RTL, the reference model, the
+testbench and the constraints are applied to a copy.
+
+16.1 Logic
+----------
+
+A write of COUNTER_CLEAR starts a register transfer like the other writes.
+The cfg side holds one more flop, ``u_reg_cfg.clear_request``.  It is loaded
+in every IDLE cycle of the request sequence, and set only for a
+COUNTER_CLEAR write with bit 0 set, so every transfer starts with the value
+for that transfer and holds it to the end.  Either reset clears it, so the
+register copy after a reset never clears the counters.
+
+In the core domain the clear is ``capture && clear_request``, which is 1
+only in the capture cycle C of a clearing transfer.  It is ORed into the synchronous reset
+of the five counters and of the registered per-cycle sums ``steals_q``,
+``noworks_q`` and ``node_reads_q``, and into the enables of the five counter
+clock gates.  The sums are cleared as well because during C they hold the
+events of C-1, and at its end they take in those of C.  With both cleared,
+every counter holds exactly the events from C+1 on.  The core reset net
+also resets every other unit of the top and the lanes, so the clear cannot
+be added on that net.  It is gated into the reset term of each of the 171
+register bits (160 counter bits and 11 sum bits) instead.  The planned size
+of the ECO is about 200 cells, hold cells not counted (est.).
+
+16.2 Crossing
+-------------
+
+``clear_request`` is held data under the existing toggle of the register
+crossing, in the same way as the register values.  It changes only while no
+transfer is in flight or in the cfg cycle that starts one, and it is held
+from then until the handshake has finished.  The core samples it only in the
+capture cycle, two synchroniser stages after the toggle, so it needs no
+synchroniser of its own.
+
+The ECO's copies of the two mode SDC files add the counters, the sums and
+the enables of the five counter clock gates to the endpoints of the cfg_clk
+to core_clk exception of release 1.0, with the same bound of one
+``core_clk`` period without clock latency, no hold check and the same
+reason.  Without them the path from ``clear_request`` to the gate enables
+would be timed as a synchronous path between the two clocks.  The SDC files
+of release 1.0 are not changed.
+
+16.3 Scan
+---------
+
+The added flop is a scan flop on the cfg_clk chain (chain 31), which holds
+89 flops in release 1.0 and 90 after ECO 1.  Every SDFH flop inverts, so the
+chain's inversion can change.  Its length and inversion are given by the
+chain description of the ECO's netlist (Riobamba-JPB integration notes,
+section 8.1).  No flop is added on ``core_clk``.
+
+16.4 Implementation and sign-off
+--------------------------------
+
+The ECO places its new cells near their loads and leaves every cell of
+release 1.0 in place, hold cells included.  A trial with one buffer on the
+routed top of release 1.0 decides whether only the changed nets are routed
+again or every net from kept global-route guides, and the route record
+gives the method used.  The result is signed off as the level ``jpb_eco1``
+with the limits of the top.  Its frozen set keeps the ports and pins with
+their order, the outline, the placement and the clock tree of release 1.0,
+with the added scan flop as the only exception, and its goals bound the
+cells added, moved and removed.  The final netlist must be equivalent to
+the patched RTL synthesised again.  ``make signoff`` signs off ``jpb_lane``,
+``jpb`` of release 1.0 and ``jpb_eco1``, and runs the project's scripts on
+both tops.  No run of ``jpb_eco1`` is recorded yet.

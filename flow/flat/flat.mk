@@ -12,6 +12,7 @@ FLAT_TOP_NETLIST  ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_LANE_SPEF    ?= $(FLAT_LANE_OUT)/parasitics/$$rc.spef
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_OUT)/parasitics/$$rc.spef
 FLAT_MODES    := func shift
+FLAT_SDC_DIR  ?= constraints
 FLAT_LANE_VIEW = $(BUILD)/jpb_lane/jpb_lane_$$corner.lib
 FLAT_CORNERS  := slow fast
 FLAT_KIT_LIBS  = $(foreach lib,$(call kit_libs,$(if $(filter slow,$(1)),SS,FF)),\
@@ -76,13 +77,13 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(call FLAT_KIT_LIBS,slow) $(FLAT_SRAM_LIBS)"; rc=SS; \
 	    else libs="$(call FLAT_KIT_LIBS,fast) $(FLAT_SRAM_LIBS)"; rc=FF; fi; \
-	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC_FILE=constraints/jpb.$$mode.sdc \
+	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC_FILE=$(FLAT_SDC_DIR)/jpb.$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/jpb.$$rc.v LANE_NETLIST=$(FLAT_DIR)/jpb_lane.$$rc.v \
 	      TOP_SPEF=$(FLAT_DIR)/jpb.$$rc.spef LANE_SPEF=$(FLAT_DIR)/jpb_lane.$$rc.spef \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt BOUNDARY=$(FLAT_DIR)/$$mode.$$corner.flat.boundary \
 	      sta -no_init -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || failed=1; \
 	    $(PYTHON) flow/flat/flat_verdict.py $(FLAT_DIR)/$$mode.$$corner.log || failed=1; \
-	    MODE=$$mode LIBS="$$libs $(FLAT_LANE_VIEW)" SDC_FILE=constraints/jpb.$$mode.sdc \
+	    MODE=$$mode LIBS="$$libs $(FLAT_LANE_VIEW)" SDC_FILE=$(FLAT_SDC_DIR)/jpb.$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/jpb.$$rc.v TOP_SPEF=$(FLAT_DIR)/jpb.$$rc.spef \
 	      BOUNDARY=$(FLAT_DIR)/$$mode.$$corner.view.boundary \
 	      sta -no_init -exit flow/flat/view_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.view.log 2>&1 || failed=1; \

@@ -1,0 +1,125 @@
+# ============================================================================
+# eco1.mk : ECO 1 stages on the routed top of release 1.0
+# ============================================================================
+
+# The ECO reads release 1.0's final top and writes a level of its own,
+# jpb_eco1, with the top's settings followed by its own. Its constraints are
+# the patched copies (eco/eco.mk).
+ECO_DIR      := $(BUILD)/jpb_eco1
+ECO_SETTINGS := $(ECO_DIR)/config.mk
+ECO_SDC      := $(ECO_DIR)/src/constraints/jpb.func.sdc
+ECO_SCRIPTS  := flow/eco1/eco.py flow/eco1/edit.py flow/eco1/hold.tcl
+SDC_jpb_eco1 := $(ECO_SDC)
+
+.PHONY: eco1 eco1-trial
+
+eco1: $(ECO_DIR)/final.gds
+
+# ---------------------------------------------------------------- inputs
+# Both copies are rewritten only when their content changes, so that a
+# rebuilt release database of the same content reruns nothing.
+$(ECO_SETTINGS): flow/jpb/config.mk flow/jpb_eco1/config.mk FORCE
+	@mkdir -p $(@D)
+	@cat flow/jpb/config.mk flow/jpb_eco1/config.mk > $@.partial
+	@if cmp -s $@.partial $@; then rm $@.partial; else mv $@.partial $@; echo "eco1: settings changed"; fi
+
+$(ECO_DIR)/0_start.odb: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	@if cmp -s $< $@; then touch -r $@ $@; else cp $< $@.partial && mv $@.partial $@ && echo "eco1: start database copied"; fi
+
+# ---------------------------------------------------------------- stages
+$(ECO_DIR)/stamps/1_eco: $(ECO_SETTINGS) $(ECO_SDC) $(DONT_USE) FORCE
+	@$(PYTHON) $(PNR)/stamp.py $@ $(PNR_COMMON) $(ECO_SETTINGS) $(ECO_SCRIPTS) $(ECO_SDC) $(DONT_USE)
+
+$(ECO_DIR)/1_eco.odb: $(ECO_DIR)/stamps/1_eco $(ECO_DIR)/0_start.odb
+	SETTINGS_FILE=$(ECO_SETTINGS) SDC_FILE=$(ECO_SDC) $(PNR)/run.sh jpb_eco1 1_eco 0_start flow/eco1/eco.py
+
+$(ECO_DIR)/stamps/final: $(ECO_SETTINGS) $(ECO_SDC) FORCE
+	@$(PYTHON) $(PNR)/stamp.py $@ $(PNR_COMMON) $(ECO_SETTINGS) $(PNR)/finish.tcl $(ECO_SDC) $(PNR)/picture.tcl $(PNR)/picture.py
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final $(ECO_DIR)/1_eco.odb
+	SETTINGS_FILE=$(ECO_SETTINGS) SDC_FILE=$(ECO_SDC) $(PNR)/run.sh jpb_eco1 final 1_eco $(PNR)/finish.tcl
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(PNR)/gds.sh $(PNR)/gds.py $(LANE_DIR)/final.gds
+	SETTINGS_FILE=$(ECO_SETTINGS) $(PNR)/gds.sh jpb_eco1 $(LANE_DIR)/final.gds
+
+$(ECO_DIR)/jpb.v $(ECO_DIR)/jpb.def $(ECO_DIR)/jpb.spef: $(ECO_DIR)/final.odb ;
+
+# ---------------------------------------------------------------- routing trial
+# One buffer on a register-port net of the release's routed top, routed in a
+# new session: the comparison of the DEF before and after shows whether only
+# the touched nets are routed again (route record, ECO 1). TRIAL_TOUCHED_ONLY
+# = 0 leaves every net its guides, as the router's incremental mode does.
+TRIAL_PIN          ?= u_reg_cfg.we_q/D
+TRIAL_ITERATIONS   ?= 1
+TRIAL_TOUCHED_ONLY ?= 1
+TRIAL_NAME         ?= trial
+
+eco1-trial: $(ECO_DIR)/0_start.odb $(ECO_SETTINGS)
+	TRIAL_PIN=$(TRIAL_PIN) TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) TRIAL_TOUCHED_ONLY=$(TRIAL_TOUCHED_ONLY) \
+	  SETTINGS_FILE=$(ECO_SETTINGS) SDC_FILE=$(SDC_jpb) TRIAL_NAME=$(TRIAL_NAME) \
+	  EXPECT=$(ECO_DIR)/$(TRIAL_NAME).odb $(PNR)/run.sh jpb_eco1 $(TRIAL_NAME) 0_start flow/eco1/route_trial.tcl
+	$(PYTHON) flow/eco1/rerouted.py $(ECO_DIR)/reports/$(TRIAL_NAME)/trial_before.def $(ECO_DIR)/reports/$(TRIAL_NAME)/trial_after.def
+	grep -E '^trial:|Number of violations' $(ECO_DIR)/logs/$(TRIAL_NAME).log
+
+# ---------------------------------------------------------------- sign-off and own checks
+# The release's own scripts, run on the ECO's final top with the release's
+# lane. The scan chain description is written from the ECO's database.
+ECO_HANDOFF     := $(HANDOFF)/jpb_eco1
+ECO_DESCRIPTION := $(ECO_HANDOFF)/jpb_eco1.scan.json
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/jpb_eco1
+
+.PHONY: signoff-eco1 release-eco1 scan-shift-eco1 four-state-eco1 flat-timing-eco1 \
+        check-floorplan-final-eco1 check-floorplan-final-eco1-fault
+
+signoff-eco1:
+	signoff run signoff/jpb_eco1.toml --record -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+
+release-eco1:
+	signoff run signoff/jpb_eco1.toml --release -j $(THREADS) --out $(RELEASE_OUT)/jpb_eco1
+
+$(ECO_DESCRIPTION): $(ECO_DIR)/jpb.v $(ECO_DIR)/jpb.def $(SCAN_LANE_NETLIST) $(SCAN_DESCRIBERS) flow/jpb/config.mk
+	@mkdir -p $(@D)
+	@$(SCAN_DESCRIBE) --top jpb --netlist $(ECO_DIR)/jpb.v $(SCAN_LANE_NETLIST) --def $(ECO_DIR)/jpb.def \
+	  --scan-enable $(call scan_setting,jpb,SCAN_ENABLE_PORT) \
+	  --async-ports "$(call scan_setting,jpb,ASYNC_RESET_PORTS)" --out $@
+
+scan-shift-eco1: $(ECO_DESCRIPTION)
+	@$(SCAN_SHIFT) --name $@ --top jpb --bench tests/scan/scan_top_tb.sv \
+	  --netlist $(ECO_DIR)/jpb.v $(SCAN_LANE_NETLIST) --description $(ECO_DESCRIPTION) \
+	  --macros $(TOP_MACRO_MODELS) --domains "$(TOP_DOMAINS)" --children "$(TOP_LANES)" \
+	  --async-ports "core_rst_n cfg_rst_n" --out $(SCAN_BUILD)/$@
+
+four-state-eco1: $(ECO_DIR)/jpb.v
+	@$(FOUR_STATE) --name $@ --bench tests/scan/four_state_tb.sv --top jpb \
+	  --netlist $(ECO_DIR)/jpb.v $(SCAN_LANE_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  --macros $(TOP_MACRO_MODELS) --out $(SCAN_BUILD)/$@
+
+flat-timing-eco1:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco1 FLAT_TOP_OUT=$(ECO_SIGNOFF_OUT) \
+	  FLAT_SDC_DIR=$(ECO_DIR)/src/constraints
+
+check-floorplan-final-eco1: $(ECO_DIR)/final.odb
+	$(CHECK_FLOORPLAN) jpb $(ECO_DIR)/final.odb
+
+# The check of the ECO's database must stop an M2 wire in the keep-out.
+check-floorplan-final-eco1-fault: $(ECO_DIR)/final.odb
+	mkdir -p $(FAULT_DIR)
+	openroad -python -exit $(PNR)/break_final.py keepout $< $(FAULT_DIR)/eco1_keepout.odb > $(FAULT_DIR)/break_eco1_keepout.log
+	! $(CHECK_FLOORPLAN) jpb $(FAULT_DIR)/eco1_keepout.odb > $(FAULT_DIR)/eco1_keepout.log
+	grep -q 'below M5 in the keep-out' $(FAULT_DIR)/eco1_keepout.log
+	@echo "check-floorplan-final-eco1-fault: the check failed on the wire in the keep-out, as expected"
+
+# ---------------------------------------------------------------- hand-off
+# Release 1.1's top: the ECO's GDS, netlist, DEF, SPEF and scan chain
+# description.
+.PHONY: handoff-eco1
+handoff: handoff-eco1
+
+handoff-eco1: $(ECO_DIR)/final.gds $(ECO_DESCRIPTION)
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/jpb_eco1.gds
+	cp $(ECO_DIR)/jpb.v $(ECO_HANDOFF)/jpb_eco1.v
+	cp $(ECO_DIR)/jpb.def $(ECO_HANDOFF)/jpb_eco1.def
+	cp $(ECO_DIR)/jpb.spef $(ECO_HANDOFF)/jpb_eco1.spef
+	@echo "handoff-eco1: release 1.1's top in $(ECO_HANDOFF)"
