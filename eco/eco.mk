@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : ECO 1 sources, synthesis and RTL checks
+# eco.mk : ECO 1 sources, testbench, synthesis and RTL checks
 # ============================================================================
 
 ECO_DIR     := $(BUILD)/jpb_eco1
@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_NETLIST := $(ECO_DIR)/synth.v
 ECO_DESIGN  := designs/jpb_eco1.json
 
-.PHONY: eco-source synth-eco1 four-state-rtl-eco1
+.PHONY: eco-source synth-eco1 four-state-rtl-eco1 bench-eco1
 
 # ---------------------------------------------------------------- sources
 # The release's folders are copied and the patches applied to the copy in
@@ -50,6 +50,35 @@ $(ECO_DIR)/source.log: $(ECO_DIR)/stamps/source
 # Every copied file is a product of the copy, so that later stages can name
 # it as an input.
 $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)): $(ECO_DIR)/source.log ;
+
+# ---------------------------------------------------------------- testbench
+# The patched bench, built as tb/tb.mk builds the release's, from the file
+# lists of designs/jpb_eco1.json. Every run of release 1.0 runs here, also
+# registers, which the design file folds into clear. A nonzero exit fails a
+# run as well.
+ECO_TB       := $(ECO_DIR)/tb
+ECO_TB_RUNS  := $(TB_RUNS) clear
+ECO_TB_FILES  = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(ECO_DESIGN)")); \
+                  print(" ".join(design["files"] + design["bench"]["files"]))')
+
+bench-eco1: $(ECO_TB)/obj/jpb_tb
+	@failed=0; total=0; \
+	for run in $(ECO_TB_RUNS); do \
+	  $(ECO_TB)/obj/jpb_tb +test=$$run +period_ns=1.25 > $(ECO_TB)/$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -v -e '^- ' -e '^$$' $(ECO_TB)/$$run.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' $(ECO_TB)/$$run.log; then verdict="FAIL, see $(ECO_TB)/$$run.log"; fi; \
+	  seconds=$$(sed -n 's/.*walltime \([0-9.]*\) s.*/\1/p' $(ECO_TB)/$$run.log); \
+	  printf '%-14s %6s s  %s\n' $$run "$${seconds:--}" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  total=$$(echo "$$total $${seconds:-0}" | awk '{print $$1 + $$2}'); \
+	done; \
+	echo "bench-eco1: $$(( $(words $(ECO_TB_RUNS)) - failed )) passed, $$failed failed, $$total s"; \
+	[ $$failed -eq 0 ]
+
+$(ECO_TB)/obj/jpb_tb: $(ECO_DIR)/source.log $(ECO_DESIGN)
+	mkdir -p $(ECO_TB)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --top-module jpb_tb -o jpb_tb --Mdir $(ECO_TB)/obj -j $(TB_THREADS) $(ECO_TB_FILES)
 
 # ---------------------------------------------------------------- synthesis
 # The recipe of the release's top, on the patched copy. The copy is redone

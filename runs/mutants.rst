@@ -388,3 +388,293 @@ proof covers the top with its four lanes, but it rests on the fanout of
 ``res_valid`` read from the RTL, and it searched no trace of a reset after
 traffic.  On 1a62af4 and 1d05a33 only the lane's ``--seed 2`` mutant run and
 the four proof targets were run.
+
+7. ECO 1 (release 1.1)
+======================
+
+Release 1.1 adds the register COUNTER_CLEAR (Riobamba-JPB interface,
+section 4.2, and Riobamba-JPB specification, section 16).  The RTL, model
+and testbench of release 1.0 stay as they are.  ``make eco-source`` copies
+them to ``build/jpb_eco1/src`` and applies the patches of ``eco/``, and the
+sign-off command drew its mutants from that copy as the level ``jpb_eco1``.
+Each mutant ran against the twelve runs of ``jpb_eco1``, with the default
+draw and with ``--seed 2``.  These are the eleven runs of release 1.0 other
+than ``+test=registers``, and the new run ``+test=clear``, which contains
+``+test=registers`` (section 7.1).  The bars are those of the top.
+
+7.1 The clear run
+-----------------
+
+The sign-off command accepts at most twelve runs in a design's bench, and
+release 1.0 already has twelve.  The register run is therefore folded into
+the clear run.  ``+test=clear`` first calls the task of
+``+test=registers`` as release 1.0 has it, then pulses both resets
+together and starts the clear parts from the register reset values, all in
+one simulation.  ``designs/jpb_eco1.json`` lists ``+test=clear`` in the
+place where release 1.0 lists ``+test=registers``, and ``+test=registers``
+still runs alone.  The register run writes 0xFFFFFFFF to every reserved
+address of release 1.0, among them 0x003, which release 1.1 makes
+COUNTER_CLEAR.  That write is a clear on the patched design, and the
+patched testbench bounds the counter reads after it accordingly.  An
+``[[extra_bench]]`` entry of the sign-off configuration was not used for
+the clear run, because the bench check does not run an extra bench and a
+release does not count it.
+
+``+test=clear`` judges the counters against the reference model.  The
+model's register block (``Registers`` in ``model/jpb_model.py``) counts
+probes and results at the end of their cycle and passes donations, no-work
+replies and node reads through a registered sum, and a clear in cycle C
+zeroes both, so that the counters hold exactly the events from C+1 on.  The
+testbench repeats these rules, and after the register part it must return
+every read of the model's 4,096 cycles of counter vectors
+(``tests/cases/counters.hex``).  The run has the five parts given in the
+following table.
+
+.. table:: Parts of +test=clear
+
+   ===================  ==============================================================  ==========================
+   part                 requests                                                        check
+   ===================  ==============================================================  ==========================
+   registers            The sequence of ``+test=registers``, unchanged, then a core     as in release 1.0, then
+                        and cfg reset together.                                         the thresholds at their
+                                                                                        reset values
+   still counters       Traffic with donations, then every lane disabled, so that no    exact counts
+                        counter moves.  A write with bit 0 clear (0xFFFFFFFE), writes
+                        of 0x403, 0x803, 0x013, 0x007, 0x023 and 0xFFF, and reads of
+                        COUNTER_CLEAR, then a clear between two threshold writes.
+   replayed clears      44 shifts of seven trials each, from a core reset on clocks in  exact, against the model
+                        a fixed phase (below), then 28 trials with a cfg reset around
+                        a clear's ack.
+   clears under         24 rounds on drifting clocks: a clear, two clears back to       between the counts at the
+   traffic              back, a clear between threshold writes of new values, or a      request and at the ack;
+                        write with bit 0 clear, each followed by reads of all five      exact after 200 long
+                        counters.  Then a clear ahead of 200 long misses.               misses
+   clears across        Core reset, cfg reset and both, falling early in each of the    one ack per request, zero
+   resets               nine cfg_clk cycles from a clear's request to one cycle past    counts with nothing in
+                        its ack, with the counters still or probes streaming.  Then     flight, counts after the
+                        the same reset again with a clear presented in the first        traffic, register values
+                        cfg_clk cycle after it ends.
+   ===================  ==============================================================  ==========================
+
+The testbench sees only the ports, so it places the clear's cycle C by
+replay.  Each trial starts with a core reset, with ``cfg_clk`` at exactly
+eight ``core_clk`` periods, and repeats the same 16 probes (eight hits on
+short chains, then eight long misses that split between idle lanes) and the
+same two register requests at the same ``cfg_clk`` edges.  The trial with
+shift s ends its reset s cycles later, so that every core event moves s
+cycles later while the requests keep their place.  For each shift, five
+trials read one counter in place of the clear and again right behind it,
+one trial clears and reads a counter right behind the clear's ack, and one
+trial makes a pair of writes: a write with bit 0 clear, two clears back to
+back, a clear behind a LANE_ENABLE write, or a clear ahead of a
+QUEUE_THRESHOLD write (with unchanged values, so that every trial sees the
+same traffic).  Every trial ends with reads of all five counters once the
+traffic has drained.  By the model, a clear in cycle C drops what a read
+taken in cycle C+1 (probes and results) or C+2 (the three late counters)
+would return, which is the read in place of the clear one or two shifts
+earlier.  Every count after a clear, right behind it and after the traffic
+must equal the model's.  The reads in place of the clear also show where
+events fell, as given in the following table (the bench check of
+``build/jpb_eco1/signoff-function``, the same in both sign-off runs of
+section 7.3 and in the run before the register part was folded in).  The
+run fails if any counter has no event in C or in C-1.
+
+.. table:: Trials with events in the clear's cycle C and in C-1
+
+   ================  =====  ======
+   counter           in C   in C-1
+   ================  =====  ======
+   PROBE_COUNT       10     11
+   RESULT_COUNT      8      8
+   STEAL_COUNT       8      8
+   NOWORK_COUNT      9      9
+   NODE_READ_COUNT   36     35
+   ================  =====  ======
+
+A copy of the testbench that also reads the counters' inputs inside the
+design (``probe_accepted``, ``result_sent``, the delivery flags and
+``sts_node_reads``), which is not kept, found the same number of trials
+for every counter.  It was run before the register part was folded in.
+
+The cfg reset trials let the reset fall in one of four ``cfg_clk`` cycles
+around the clear's ack.  In some of them the reset acts in the two cycles
+after the ack, while the request sequence still holds the finished clear,
+and the register copy after the reset must not clear again.  A read in the
+clear's place can return a later snapshot there, because the snapshot
+follows the counters while the reset holds the core side of the crossing,
+so these trials check only that the clear drops no more than that read
+returns plus what the cycles between can add.
+
+The counter vectors are written by ``model/gen_cases.py`` of the patched
+copy.  Their header names ``make cases`` like every case file, but the
+``make cases`` of release 1.0 runs the unpatched generator, which does not
+write them.  They are regenerated from the project's root with the
+following commands, which rewrite the other case files with the same
+content.
+
+.. code-block:: text
+
+   make eco-source
+   python3 build/jpb_eco1/src/model/gen_cases.py --out tests/cases
+
+These commands, run into an empty folder instead of ``tests/cases``, gave
+all 19 case files byte for byte as they are.
+
+7.2 Broken copies
+-----------------
+
+``+test=clear`` was run on copies of the patched RTL, each with one fault
+put in by hand, and failed on each of them, as given in the following
+table.  The two faults in the sums reach only the late counters in the
+cycles around C, and only the replayed clears see them.  A lost reset of
+``clear_request`` shows only when a cfg reset takes effect in the two cycles
+after a clear's ack, when the register copy clears once more.  An earlier
+version of the run, without the cfg reset trials, passed on that copy,
+because a cfg reset stops the probe stream before the ack and no count
+taken at the ports could bound the extra clear.  The trials were added for
+it.
+
+All eight copies were built again with the register part folded in, and
+``+test=clear`` failed on every one of them.  Six fail first in the clear
+parts, with the lines of the earlier run (the steal count of the clock gate
+fault differs, because the random traffic before it now follows the
+register part).  The two faults that clear on every transfer fail first in
+the register part, which reads counters after writes of the other
+registers, and the run stops after 20 failures before the clear parts
+start.  The eleven other runs of release 1.0 were not run on the broken
+copies.
+
+.. table:: First failing line of +test=clear on broken copies
+
+   ==========================================  ===============  =============================================================
+   fault                                       file             first failing line, with the register part
+   ==========================================  ===============  =============================================================
+   ``clear`` tied to 0                         jpb_reg_core.sv  PROBE_COUNT read 400, expected 0 to 0
+   the three sums cleared by core reset only   jpb_reg_core.sv  replayed clear, shift 2, after the traffic: NOWORK_COUNT read
+                                                                295, the model gives 294
+   ``node_reads_q`` alone not cleared          jpb_reg_core.sv  replayed clear, shift 2, after the traffic: NODE_READ_COUNT
+                                                                read 69, the model gives 63
+   clear missing from the enable of the        jpb_reg_core.sv  STEAL_COUNT read 22 after a clear with every lane disabled
+   steal counter's clock gate                                   (26 before)
+   ``clear`` = ``capture`` (every transfer)    jpb_reg_core.sv  NOWORK_COUNT went back from 63 to 13 without a core reset
+                                                                (before: PROBE_COUNT read 0, expected 400 to 400)
+   bit 0 ignored                               jpb_reg_cfg.sv   PROBE_COUNT read 0, expected 400 to 400
+   ``clear_request`` loaded only by a clear    jpb_reg_cfg.sv   NOWORK_COUNT went back from 63 to 13 without a core reset
+   write, so later transfers clear too                          (before: RESULT_COUNT read 0, expected 1 to 8)
+   reset of ``clear_request`` lost             jpb_reg_cfg.sv   cfg reset at 360.050 ns after a trial starts: the clear dropped
+                                                                16 from RESULT_COUNT, a read in its place returned 11
+   ==========================================  ===============  =============================================================
+
+7.3 Results
+-----------
+
+Both sign-off runs passed the design check with "12 runs (at most 12)",
+and every run passed in their bench checks.  The figures of both draws are
+given in the following table.
+
+.. table:: Mutants of jpb_eco1
+
+   =======  ===========  ===============  ==========  ================  =====================
+   seed     all (of 30)  control (of 20)  survivors   coverage          out folder
+   =======  ===========  ===============  ==========  ================  =====================
+   default  30           20               0           100% of 739       signoff-function
+                                                      lines, 306
+                                                      branches
+   2        29           19               2           the same          signoff-function-seed2
+   =======  ===========  ===============  ==========  ================  =====================
+
+The out folders lie in ``build/jpb_eco1``.  Each draw lists one mutant
+at a RAM's pins that the sign-off command set aside by its rule.  The run
+with the default draw ended with the following lines.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 173 s
+   PASS  coverage     3 of 3 items passed, 176 s
+   PASS  mutants      2 of 2 items passed, 242 s
+   SIGNOFF PARTIAL jpb_eco1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The ``--seed 2`` run printed the same verdicts, with 173 s, 180 s and 352 s
+for the bench, coverage and mutant checks and a note for each survivor.
+
+No mutant of either draw lies in the clear logic (``clear_request``,
+``clear`` or ``count_reset``).  The broken copies of section 7.2 stand in
+for such mutants.  The survivors of ``--seed 2`` are top #11 and #110, the
+same two as on release 1.0 in section 4.  Each changes only what the
+specification leaves free, as given there (the clock gate of result stage
+1, and the first place of the reorder write crossbar), so neither gets a
+test.
+
+``+test=clear`` simulated 420 us in 3.4 s of wall time in both bench
+checks, against 130 us in 1.2 s for ``+test=workload``.  The twelve runs
+took 7.9 s and 8.1 s together (the sign-off command's figure
+``rtl_simulation_s``), well inside its 40 s for all runs.  The clear run
+uses 420 us of the testbench's watchdog of 600 us.
+
+``make bench-eco1`` builds the patched testbench with Verilator from the
+file lists of ``designs/jpb_eco1.json`` into ``build/jpb_eco1/tb`` and runs
+the twelve runs of release 1.0 and ``+test=clear`` one by one.  Its result
+is given in the following table.  Every run of release 1.0 passed on the
+patched design as written, ``+test=registers`` among them.
+
+.. table:: make bench-eco1
+
+   ============  ============  ==========
+   run           wall time     verdict
+   ============  ============  ==========
+   workload      1.628 s       BENCH PASS
+   directed      0.217 s       BENCH PASS
+   split         0.968 s       BENCH PASS
+   steal_queue   0.241 s       BENCH PASS
+   rob_conflict  0.309 s       BENCH PASS
+   reload        0.392 s       BENCH PASS
+   tag_wrap      0.210 s       BENCH PASS
+   lanes         0.690 s       BENCH PASS
+   core_reset    0.645 s       BENCH PASS
+   cfg_reset     0.368 s       BENCH PASS
+   both_resets   0.863 s       BENCH PASS
+   registers     0.609 s       BENCH PASS
+   clear         4.888 s       BENCH PASS
+   ============  ============  ==========
+
+The target printed "bench-eco1: 13 passed, 0 failed, 12.028 s".  Its
+Verilator build took 20 min on the shared machine.  With a run that the
+testbench does not know, ``make bench-eco1 ECO_TB_RUNS="registers
+unknown_run"`` printed "unknown_run 0.012 s FAIL" and "1 passed, 1 failed",
+and make stopped with an error, as it must.
+
+7.4 Commands
+------------
+
+Each command ran from the project's root, one at a time, on db9ef2a with
+the patches of ``eco/`` as written for release 1.1.  The release's RTL,
+model and testbench are the same there as on 932a9eb.
+
+.. code-block:: text
+
+   make eco-source
+   make bench-eco1
+   make bench-eco1 ECO_TB_RUNS="registers unknown_run"
+   signoff run signoff/jpb_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/jpb_eco1/signoff-function
+   signoff run signoff/jpb_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --seed 2 --out build/jpb_eco1/signoff-function-seed2
+
+The broken copies were built outside the checkout with Verilator at
+``-O0`` and run with ``+test=clear +period_ns=1.25`` from a tree holding
+the case files.
+
+7.5 Failed or not run
+---------------------
+
+The sign-off runs made before the register part was folded in failed the
+design check on the number of runs: "13 runs (at most 12)".  The first
+``--seed 2`` run after the change was ended from outside during its mutant
+check and was repeated, and only the repeat is reported.
+
+Gate-level simulation of ``+test=clear`` was not run, and no other check of
+``jpb_eco1`` was run here.  ``make bench-eco1`` is not part of ``make ci``.
+The replayed clears rest on the core taking a write and a read presented
+at the same ``cfg_clk`` edge in the same cycle, which holds for the single
+toggle crossing of the RTL.  NOWORK_COUNT is judged exactly only in the
+replayed clears, and elsewhere only for not going back between clears.
