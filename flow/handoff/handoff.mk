@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off SDC and its timing check
+# handoff.mk : hand-off SDC and views, and their timing checks
 # ============================================================================
 
 HANDOFF_LEVELS  := jpb_lane jpb
@@ -98,6 +98,83 @@ check-handoff-sdc-fault:
 	cat $(HANDOFF_FAULT)/unmatched/verdict.txt
 	grep -q 'SDC: Warning.*sts_levels' $(HANDOFF_FAULT)/unmatched/verdict.txt
 	@echo "check-handoff-sdc-fault: the check failed on the late port delay and on the unmatched port, as expected"
+
+# ---------------------------------------------------------------- top views
+# The top's Liberty views against the top's own timing, by port group. At
+# each corner the routed top is timed with its SDC (own), and a harness that
+# holds the view alone is timed with the same SDC (view).
+TOP_VIEWS_DIR      := $(BUILD)/top_views
+TOP_VIEWS_CORNERS  := slow typ fast
+TOP_VIEWS_KIT_slow := SS
+TOP_VIEWS_KIT_typ  := TT
+TOP_VIEWS_KIT_fast := FF
+TOP_VIEWS_RUN_slow := SLOW
+TOP_VIEWS_RUN_typ  := TYP
+TOP_VIEWS_RUN_fast := FAST
+TOP_VIEWS_EDGE_slow := late
+TOP_VIEWS_EDGE_typ  := late
+TOP_VIEWS_EDGE_fast := early
+top_views_libs = $(call kit_libs,$(TOP_VIEWS_KIT_$(1))) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(LANE_DIR)/jpb_lane_$(1).lib
+
+.PHONY: check-top-views check-top-views-fault
+
+TOP_VIEWS_TOOL_own  := openroad -no_splash -no_init -threads 1 -exit
+TOP_VIEWS_TOOL_view := sta -no_init -threads 1 -exit
+
+# $(1) own or view, $(2) corner, $(3) output folder, $(4) folder of the view
+top_views_session = CONTEXT=$(1) CORNER=$(2) LIBS="$(call top_views_libs,$(2))" SDC_FILE=$(TOP_SDC) \
+  ODB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/jpb.spef VIEW=$(4)/jpb_$(2).lib HARNESS=$(TOP_VIEWS_DIR)/harness.v \
+  OUT=$(3)/$(2).$(1).ports timeout 3600 $(TOP_VIEWS_TOOL_$(1)) flow/handoff/top_views.tcl \
+  > $(3)/$(2).$(1).log 2>&1; echo "top-views: exit $$?" >> $(3)/$(2).$(1).log
+
+TOP_VIEWS_VERDICT = $(PYTHON) flow/handoff/top_views.py verdict
+
+$(TOP_VIEWS_DIR)/harness.v: $(TOP_DIR)/final.odb flow/handoff/top_views.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/handoff/top_views.py harness $(TOP_DIR)/jpb.v $@
+
+define top_views_own
+$(TOP_VIEWS_DIR)/$(1).own.ports: $(TOP_DIR)/final.odb $(TOP_SDC) $(LANE_DIR)/jpb_lane_$(1).lib \
+    flow/handoff/top_views.tcl flow/flat/boundary.tcl
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $$@
+	$$(call top_views_session,own,$(1),$(TOP_VIEWS_DIR))
+	grep -q '^top-views: exit 0$$$$' $(TOP_VIEWS_DIR)/$(1).own.log || { tail -20 $(TOP_VIEWS_DIR)/$(1).own.log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(TOP_VIEWS_CORNERS),$(eval $(call top_views_own,$(corner))))
+
+TOP_VIEWS_OWN := $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_VIEWS_DIR)/$(corner).own.ports)
+
+check-top-views: $(TOP_VIEWS_OWN) $(TOP_VIEWS_DIR)/harness.v $(TOP_VIEWS)
+	$(foreach corner,$(TOP_VIEWS_CORNERS),$(call top_views_session,view,$(corner),$(TOP_VIEWS_DIR),$(TOP_DIR));)
+	$(TOP_VIEWS_VERDICT) $(TOP_VIEWS_DIR) $(TOP_VIEWS_DIR) $(TOP_VIEWS_DIR)/table.txt $(TOP_VIEWS_CORNERS)
+
+# The check must fail on the views of release 1.0, whose view_tables.tcl
+# gave every data port an input delay against both clocks. Those views are
+# written again here from the models of this build, with that release's
+# scripts, one corner at a time.
+TOP_VIEWS_FAULT   := $(TOP_VIEWS_DIR)/fault
+TOP_VIEWS_RELEASE := 932a9eb
+
+check-top-views-fault: $(TOP_VIEWS_OWN) $(TOP_VIEWS_DIR)/harness.v $(TOP_VIEWS)
+	rm -rf $(TOP_VIEWS_FAULT)
+	mkdir -p $(TOP_VIEWS_FAULT)
+	git show $(TOP_VIEWS_RELEASE):flow/pnr/view_tables.tcl > $(TOP_VIEWS_FAULT)/view_tables.tcl
+	git show $(TOP_VIEWS_RELEASE):flow/pnr/view_tables.py > $(TOP_VIEWS_FAULT)/view_tables.py
+	ln -s $(abspath $(TOP_DIR))/jpb.spef $(TOP_VIEWS_FAULT)/jpb.spef
+	$(foreach corner,$(TOP_VIEWS_CORNERS),\
+	  THREADS=4 CORNER=$(TOP_VIEWS_RUN_$(corner)) EXPECT=$(TOP_VIEWS_FAULT)/jpb_$(corner).tables SDC_FILE=$(TOP_SDC) \
+	    $(PNR)/run.sh jpb fault_tables_$(corner) final $(TOP_VIEWS_FAULT)/view_tables.tcl && \
+	  PYTHONPATH=$(PNR) $(PYTHON) $(TOP_VIEWS_FAULT)/view_tables.py $(TOP_DIR)/jpb_$(corner).model.lib \
+	    $(TOP_VIEWS_FAULT)/jpb_$(corner).tables $(TOP_VIEWS_FAULT)/jpb_$(corner).lib flow/jpb/config.mk $(TOP_VIEWS_EDGE_$(corner)) && ) true
+	$(foreach corner,$(TOP_VIEWS_CORNERS),$(call top_views_session,view,$(corner),$(TOP_VIEWS_FAULT),$(TOP_VIEWS_FAULT));)
+	! $(TOP_VIEWS_VERDICT) $(TOP_VIEWS_DIR) $(TOP_VIEWS_FAULT) $(TOP_VIEWS_FAULT)/table.txt $(TOP_VIEWS_CORNERS) \
+	  > $(TOP_VIEWS_FAULT)/verdict.txt
+	cat $(TOP_VIEWS_FAULT)/verdict.txt
+	grep -q '^top-views: slow reg input setup: .* pessimistic' $(TOP_VIEWS_FAULT)/verdict.txt
+	grep -q '^top-views: slow scan_31 input setup: .* pessimistic' $(TOP_VIEWS_FAULT)/verdict.txt
+	@echo "check-top-views-fault: the check failed on the views of release 1.0, as expected"
 
 # ---------------------------------------------------------------- integration figures
 # The figures section of the integration notes (doc/integration_figures.rst),

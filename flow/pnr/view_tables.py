@@ -34,7 +34,11 @@ def read_tables(path):
             if len(fields) != 7:
                 sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
             kind, pin, clock, transition, first, second, value = fields
-            tables[(kind, pin, clock, transition)][(float(first), float(second))] = float(value)
+            point = (float(first), float(second))
+            if point in tables[(kind, pin, clock, transition)]:
+                sys.exit(f"{path}:{number}: a second figure for {kind} {pin} {clock} {transition} "
+                         f"at {first}, {second}")
+            tables[(kind, pin, clock, transition)][point] = float(value)
     return tables
 
 

@@ -14,12 +14,31 @@ set design $::env(DESIGN_NAME)
 set level_dir [file dirname $::env(EXPECT)]
 set corner [string tolower $::env(CORNER)]
 
-# Drive, load and port delays come from the grid below.
+# Drive, load and port delays come from the grid below, and only the clock
+# of each port delay is kept. A port timed against another clock would carry
+# that clock's launch edge into its checks, 8.75 ns for core_clk into a
+# cfg_clk register.
+set port_clocks {}
+set port_directions {}
+proc keep_port_clock {direction args} {
+  set at [lsearch -exact $args -clock]
+  if {$at < 0} {
+    return
+  }
+  set clock [get_name [sta::get_clock_error clock [lindex $args $at+1]]]
+  foreach port [lindex $args end] {
+    dict set ::port_clocks $direction $clock [get_full_name $port] $port
+    dict set ::port_directions [get_full_name $port] $direction 1
+  }
+}
+
 set stubbed {set_driving_cell set_input_delay set_output_delay set_load set_input_transition}
 foreach command $stubbed {
   rename $command kept_$command
   proc $command {args} {}
 }
+proc set_input_delay {args} {keep_port_clock input {*}$args}
+proc set_output_delay {args} {keep_port_clock output {*}$args}
 read_constraints
 foreach command $stubbed {
   rename $command {}
@@ -42,8 +61,22 @@ foreach clock [all_clocks] {
 set data_inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 foreach clock [all_clocks] {
-  set_input_delay 0 -clock $clock -add_delay $data_inputs
-  set_output_delay 0 -clock $clock -add_delay $outputs
+  set name [get_name $clock]
+  if {[dict exists $port_clocks input $name]} {
+    set_input_delay 0 -clock $clock -add_delay [dict values [dict get $port_clocks input $name]]
+  }
+  if {[dict exists $port_clocks output $name]} {
+    set_output_delay 0 -clock $clock -add_delay [dict values [dict get $port_clocks output $name]]
+  }
+}
+
+# Ports without a clock in the constraints get no arcs
+foreach {direction ports} [list input $data_inputs output $outputs] {
+  foreach port $ports {
+    if {![dict exists $port_directions [get_full_name $port] $direction]} {
+      puts "view_tables: $direction [get_full_name $port] has no clock in the constraints and no arcs"
+    }
+  }
 }
 
 set table [open $::env(EXPECT) w]
