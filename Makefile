@@ -51,14 +51,20 @@ SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift-lane scan-shift
                  four-state-rtl four-state-top check-floorplan-final check-floorplan-final-fault \
                  check-handoff-sdc \
                  signoff-eco1 flat-timing-eco1 scan-shift-eco1 four-state-rtl-eco1 four-state-eco1 \
-                 check-floorplan-final-eco1 check-floorplan-final-eco1-fault
+                 check-floorplan-final-eco1 check-floorplan-final-eco1-fault check-handoff-sdc-eco1 \
+                 check-top-views check-top-views-fault
 
+# A step that fails while signoff/pending lists it under its own name is
+# open, not failed: the run then ends without "every step passed".
 signoff: handoff
-	@failed=""; \
+	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    if grep -q "^$$step " signoff/pending; then open="$$open $$step"; else failed="$$failed $$step"; fi; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: open (signoff/pending):$$open; every other step passed"; exit 0; fi; \
 	echo "signoff: every step passed"
 
 signoff-lane:

@@ -139,8 +139,16 @@ with open(f"{reports}/eco_rerouted_nets.txt", "w") as handle:
 
 # ---------------------------------------------------------------- hold
 tcl("source flow/eco1/hold.tcl")
+# After a route of every net the router still holds the design, so its
+# next run takes up only the nets of the delay cells, as the release's
+# route stage does (route_hold.tcl). Clearing the other nets' guides there
+# left 30 of them open.
 hold_nets = set(tcl("join $::eco_hold_nets").split())
-if hold_nets:
+if hold_nets and method == "all":
+    started = time.time()
+    tcl(f"detailed_route -output_drc {reports}/eco_hold_drc.rpt -droute_end_iter {config['ROUTE_ITERATIONS']} -verbose 1")
+    step(f"detailed route of the delay cells {time.time() - started:.0f} s")
+elif hold_nets:
     route_touched(hold_nets, f"{reports}/eco_hold_drc.rpt")
 tcl(f"write_def {reports}/eco_after.def")
 

@@ -110,16 +110,79 @@ check-floorplan-final-eco1-fault: $(ECO_DIR)/final.odb
 	grep -q 'below M5 in the keep-out' $(FAULT_DIR)/eco1_keepout.log
 	@echo "check-floorplan-final-eco1-fault: the check failed on the wire in the keep-out, as expected"
 
+# ---------------------------------------------------------------- views
+# The top's views of release 1.1, written as the release's are, one corner a
+# session, with the ECO's settings and constraints.
+ECO_VIEWS := $(ECO_DIR)/jpb.lef $(ECO_DIR)/jpb_slow.lib $(ECO_DIR)/jpb_typ.lib $(ECO_DIR)/jpb_fast.lib
+
+# $(1) corner of the run, $(2) view, $(3) edge of the boundary tables
+define eco_view_corner
+SETTINGS_FILE=$(ECO_SETTINGS) THREADS=4 CORNER=$(1) EXPECT=$(ECO_DIR)/jpb_$(2).model.lib SDC_FILE=$(ECO_SDC) \
+	  $(PNR)/run.sh jpb_eco1 views_$(2) final $(PNR)/abstract.tcl && \
+	SETTINGS_FILE=$(ECO_SETTINGS) THREADS=4 CORNER=$(1) EXPECT=$(ECO_DIR)/jpb_$(2).tables SDC_FILE=$(ECO_SDC) \
+	  $(PNR)/run.sh jpb_eco1 tables_$(2) final $(PNR)/view_tables.tcl && \
+	PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(ECO_DIR)/jpb_$(2).model.lib $(ECO_DIR)/jpb_$(2).tables \
+	  $(ECO_DIR)/jpb_$(2).lib $(ECO_SETTINGS) $(3)
+endef
+
+$(ECO_VIEWS) &: $(ECO_DIR)/final.odb $(ECO_SDC) $(PNR)/abstract.tcl $(PNR)/view_tables.tcl $(PNR)/view_tables.py
+	rm -f $(ECO_DIR)/jpb_*.lib
+	mkdir -p $(ECO_DIR)/logs
+	( $(call eco_view_corner,SLOW,slow,late) ) > $(ECO_DIR)/logs/views_slow.out 2>&1 & \
+	( $(call eco_view_corner,FAST,fast,early) ) > $(ECO_DIR)/logs/views_fast.out 2>&1 & \
+	( $(call eco_view_corner,TYP,typ,late) ) > $(ECO_DIR)/logs/views_typ.out 2>&1 & \
+	failed=0; for job in 1 2 3; do wait -n || failed=1; done; \
+	cat $(ECO_DIR)/logs/views_slow.out $(ECO_DIR)/logs/views_fast.out $(ECO_DIR)/logs/views_typ.out; \
+	exit $$failed
+
+# ---------------------------------------------------------------- hand-off SDC
+# The stand-alone SDC of each mode and corner from the ECO's database, and
+# its check against the ECO's sign-off (flow/handoff/handoff.mk). The
+# design's name stays jpb, so the sessions link jpb and the check reads
+# sign-off's figures through a folder of that name.
+ECO_HANDOFF_WORK := $(BUILD)/handoff_sdc/jpb_eco1
+
+define eco_handoff_sdc
+$(ECO_HANDOFF)/jpb_eco1.$(1).$(2).sdc: $(ECO_DIR)/src/constraints/jpb.$(1).sdc flow/handoff/handoff_sdc.tcl \
+    $(ECO_DIR)/final.odb $(ECO_DIR)/jpb.spef $(call handoff_libs,jpb,$(2))
+	mkdir -p $(ECO_HANDOFF_WORK)/logs $(ECO_HANDOFF)
+	LEVEL=jpb MODE=$(1) CORNER=$(2) LIBS="$(call handoff_libs,jpb,$(2))" \
+	  ODB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/jpb.spef SDC_FILE=$(ECO_DIR)/src/constraints/jpb.$(1).sdc OUT=$$@ \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff/handoff_sdc.tcl \
+	  > $(ECO_HANDOFF_WORK)/logs/jpb.$(1).$(2).sdc.log 2>&1 \
+	  || { tail -20 $(ECO_HANDOFF_WORK)/logs/jpb.$(1).$(2).sdc.log; exit 1; }
+	grep '^handoff-sdc:' $(ECO_HANDOFF_WORK)/logs/jpb.$(1).$(2).sdc.log
+
+$(ECO_HANDOFF_WORK)/check/jpb.$(1).$(2).log: $(ECO_HANDOFF)/jpb_eco1.$(1).$(2).sdc FORCE
+	mkdir -p $$(@D)
+	{ LEVEL=jpb MODE=$(1) CORNER=$(2) LIBS="$(call handoff_libs,jpb,$(2))" \
+	  NETLIST=$(ECO_DIR)/jpb.v SPEF=$(ECO_DIR)/jpb.spef SDC_FILE=$$< \
+	  timeout 1800 sta -no_init -exit -threads 1 flow/handoff/handoff_timing.tcl > $$@ 2>&1; \
+	  echo "handoff-timing: exit $$$$?" >> $$@; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_handoff_sdc,$(mode),$(corner)))))
+
+ECO_HANDOFF_SDC  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/jpb_eco1.$(mode).$(corner).sdc))
+ECO_HANDOFF_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_WORK)/check/jpb.$(mode).$(corner).log))
+
+.PHONY: check-handoff-sdc-eco1
+check-handoff-sdc-eco1: $(ECO_HANDOFF_LOGS)
+	mkdir -p $(ECO_HANDOFF_WORK)/signoff
+	ln -sfn $(abspath $(ECO_SIGNOFF_OUT)) $(ECO_HANDOFF_WORK)/signoff/jpb
+	$(PYTHON) flow/handoff/handoff_verdict.py --signoff $(ECO_HANDOFF_WORK)/signoff $(ECO_HANDOFF_LOGS)
+
 # ---------------------------------------------------------------- hand-off
-# Release 1.1's top: the ECO's GDS, netlist, DEF, SPEF and scan chain
-# description.
+# Release 1.1's top: GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by
+# mode and corner, and the scan chain description. The lane's views are
+# release 1.0's.
 .PHONY: handoff-eco1
 handoff: handoff-eco1
 
-handoff-eco1: $(ECO_DIR)/final.gds $(ECO_DESCRIPTION)
+handoff-eco1: $(ECO_DIR)/final.gds $(ECO_VIEWS) $(ECO_DESCRIPTION) $(ECO_HANDOFF_SDC)
 	mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/jpb_eco1.gds
-	cp $(ECO_DIR)/jpb.v $(ECO_HANDOFF)/jpb_eco1.v
-	cp $(ECO_DIR)/jpb.def $(ECO_HANDOFF)/jpb_eco1.def
-	cp $(ECO_DIR)/jpb.spef $(ECO_HANDOFF)/jpb_eco1.spef
+	for file in jpb.v jpb.def jpb.spef jpb.lef jpb_slow.lib jpb_typ.lib jpb_fast.lib; do \
+	  cp $(ECO_DIR)/$$file $(ECO_HANDOFF)/$$(echo $$file | sed 's/^jpb/jpb_eco1/'); \
+	done
 	@echo "handoff-eco1: release 1.1's top in $(ECO_HANDOFF)"

@@ -22,5 +22,5 @@ export ROUTED_PICTURE     = runs/jpb_eco1_route.png
 export ECO_ROUTE_ITERATIONS = 1
 # region: the touched nets and those of every cell within the margin of a
 # new cell are routed again; all: every signal net, from its kept guides
-export ECO_ROUTE_METHOD   = region
+export ECO_ROUTE_METHOD   = all
 export ECO_ROUTE_MARGIN   = 3.0
