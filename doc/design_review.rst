@@ -366,7 +366,7 @@ in the following table.
      - the one-buffer routing trial in the route record, with its
        first-pass violation count, and the ``[frozen]`` figures
        ``nets_rerouted`` and ``cells_moved`` of the ``jpb_eco1`` sign-off
-     - to be run
+     - done, top-route-13-eco1: the trial routed only the touched nets, the edit did not (route record of ECO 1), so every net was routed again from kept guides; frozen PASS, 0 cells moved, 12,070 nets with new wires
    * - ECO1-2
      - A donation is delivered in the clear's capture cycle C.
        STEAL_COUNT goes to 0 in C, but ``steals_q`` takes the donation in C
@@ -379,7 +379,7 @@ in the following table.
        the events from C+1 on (Riobamba-JPB specification, section 16.1).
      - +test=clear with a donation, a no-work reply and node reads in C and
        in C-1, against the reference model
-     - to be run
+     - passes, +test=clear (events in C and C-1 of every counter reached), 575223e
    * - ECO1-3
      - The clear reaches the enables of the five counter clock gates from
        the cfg_clk flop ``u_reg_cfg.clear_request``.  The cfg-to-core
@@ -393,7 +393,7 @@ in the following table.
        its bound, no hold check and its reason (Riobamba-JPB
        specification, section 16.2).
      - ``jpb_eco1`` sign-off: slack at FF in both modes, crossings check
-     - to be run
+     - passes, jpb_eco1 sign-off of top-route-13-eco1: hold +15.0 ps at FF in both modes, crossings 5 of 5
    * - ECO1-4
      - ``core_reset_n`` also resets every other unit of the top and the
        lanes, so the planned single gate on the counters' reset net would
@@ -403,4 +403,4 @@ in the following table.
      - A gate in the reset term of each register bit that the clear resets.
        The planned size is about 200 cells plus hold cells (est.).
      - ``jpb_eco1`` sign-off: equivalence, ``cells_added`` goal
-     - to be run
+     - passes, jpb_eco1 sign-off of top-route-13-eco1: equiv 6 of 6, 225 cells added (goal at most 225)

@@ -367,3 +367,66 @@ SIGNOFF PASS at both levels and every project script passed
 (Riobamba-JPB route record, section 20).
 
 .. include:: integration_figures.rst
+
+10. Release 1.1 (ECO 1)
+=======================
+
+Release 1.1 adds the register COUNTER_CLEAR (Riobamba-JPB interface,
+section 4.2) to the top by a functional ECO on release 1.0's routed top.
+The lane, its database and its views are release 1.0's.  At the top's
+boundary nothing moves: the ports, pins, pin order, outline and clock
+tree are kept, and sign-off's ``frozen`` check compares them with release
+1.0's final database.
+
+10.1 What changed
+-----------------
+
+The following table lists the views of the top and whether release 1.1
+changes them.  ``make handoff`` writes release 1.1's top into
+``build/handoff/jpb_eco1/`` under the file names of the table, with the
+design still named ``jpb``.
+
+.. table:: Views of the top in release 1.1
+
+   ==================================  ==============================================================
+   view                                change against release 1.0
+   ==================================  ==============================================================
+   ``jpb_eco1.gds``, ``.def``          213 cells of the counter clear and 12 delay cells added, no
+                                       cell moved or removed; every signal net routed again from its
+                                       global guides (Riobamba-JPB route record of ECO 1)
+   ``jpb_eco1.v``                      the same cells, with the new flop ``u_reg_cfg.clear_request``
+   ``jpb_eco1.spef``                   new, since every net was routed again
+   ``jpb_eco1_<corner>.lib``           written afresh by the fixed view scripts (section 10.2)
+   ``jpb_eco1.lef``                    the same as release 1.0's, byte for byte
+   ``jpb_eco1.<mode>.<corner>.sdc``    from the ECO's own SDC, in which the counters, the per-cycle
+                                       sums and the five counter clock gates join the cfg-to-core
+                                       exception; 6 of 6 within 1 ps of sign-off
+   ``jpb_eco1.scan.json``              chain 31 (cfg_clk) has 90 flops in place of 89, with
+                                       ``u_reg_cfg.clear_request`` after ``u_reg_cfg.we_q``; its
+                                       inversion is given there
+   ==================================  ==============================================================
+
+A test program must take the scan chain description of release 1.1: the
+longer chain 31 shifts one bit later and may invert.
+
+10.2 Liberty views of release 1.0
+---------------------------------
+
+The top's Liberty views of release 1.0 are wrong on every cfg_clk input.
+They give ``reg_req``, ``reg_we``, ``reg_addr*`` and ``reg_wdata*`` setup
+arcs of 8,758.9 to 8,949.4 ps at SS (8,742.7 to 8,859.0 ps at FF) and
+``scan_in[31]`` 9,088.5 to 9,161.2 ps, where the block needs 8.9 to 199.4 ps
+and 338.5 to 411.2 ps.  Against the 5 ns budget of the register port an
+integrator would read a setup violation of about 3.9 ns that the block
+does not have.  The views of this commit's flow time each port from the
+clock of its own port delay only; the lane's views come out byte for byte
+the same.
+
+The check ``make check-top-views`` compares the top's views with the
+routed top's own timing by port group.  Every input group agrees at SS, TT
+and FF.  The scan outputs do not: their clock-to-output tables read up to
+9.8 ps optimistic in setup at TT and 16.5 ps pessimistic in hold at FF, so
+an integrator should keep that margin on ``scan_out*`` paths.  The item is
+open in ``signoff/pending``.  The check was run on release 1.0's top with
+views written by this commit's scripts; release 1.1's views come from the
+same scripts and were not compared.

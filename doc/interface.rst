@@ -482,8 +482,14 @@ grant found no entry left only once in each of ``+test=lanes`` and
 ``+test=cfg_reset``.
 
 The rows of the counter clear belong to release 1.1.  Their run,
-``+test=clear`` of the release 1.1 testbench, has not been run yet, and its
-reach inside the block has not been counted.
+``+test=clear`` of the release 1.1 testbench, passes against the reference
+model.  It places events in the capture cycle C and in C-1 by shifting the
+end of a core reset against a fixed request, and a copy of the testbench
+that read the counter inputs inside the block counted events in C and in
+C-1 for every counter (probes 10 and 11, results 8 and 8, donations 8 and
+8, no-work replies 9 and 9, node reads 36 and 35).  The twelve-run limit of
+the sign-off command puts the register sequence of ``+test=registers`` at
+the start of ``+test=clear`` in the release 1.1 bench.
 
 The following points are not checked by any run:
 

@@ -861,8 +861,10 @@ events of C-1, and at its end they take in those of C.  With both cleared,
 every counter holds exactly the events from C+1 on.  The core reset net
 also resets every other unit of the top and the lanes, so the clear cannot
 be added on that net.  It is gated into the reset term of each of the 171
-register bits (160 counter bits and 11 sum bits) instead.  The planned size
-of the ECO is about 200 cells, hold cells not counted (est.).
+register bits (160 counter bits and 11 sum bits) instead.  The edit adds
+213 cells: the flop, 22 cells of decode and next state on the cfg side, and
+on the core side the capture and clear gates, 11 buffers, the 171 bit gates
+and five enable gates.
 
 16.2 Crossing
 -------------
@@ -896,13 +898,16 @@ section 8.1).  No flop is added on ``core_clk``.
 
 The ECO places its new cells near their loads and leaves every cell of
 release 1.0 in place, hold cells included.  A trial with one buffer on the
-routed top of release 1.0 decides whether only the changed nets are routed
-again or every net from kept global-route guides, and the route record
-gives the method used.  The result is signed off as the level ``jpb_eco1``
+routed top of release 1.0 routed only the two changed nets again, but on
+the full edit that method stopped on a pin without access point, and
+routing the nets around the new cells as well left three shorts.  The ECO
+therefore routes every signal net again from its kept global-route guides,
+and then puts a delay cell on each endpoint under 15 ps of hold, as the
+release's route stage does (Riobamba-JPB route record of ECO 1).  The result is signed off as the level ``jpb_eco1``
 with the limits of the top.  Its frozen set keeps the ports and pins with
 their order, the outline, the placement and the clock tree of release 1.0,
 with the added scan flop as the only exception, and its goals bound the
 cells added, moved and removed.  The final netlist must be equivalent to
 the patched RTL synthesised again.  ``make signoff`` signs off ``jpb_lane``,
 ``jpb`` of release 1.0 and ``jpb_eco1``, and runs the project's scripts on
-both tops.  No run of ``jpb_eco1`` is recorded yet.
+both tops.  The results are given in the route record of ECO 1.

@@ -29,3 +29,10 @@ lane of top-route-11,jpb_lane,GDS (own extraction; clean make signoff; sign-off 
 top-route-11,jpb,GDS (own extraction; clean make signoff; sign-off PASS),+2.0,0,+15.0,0,0,44555,b3bec24
 lane of top-route-12,jpb_lane,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0),+10.0,0,+6.8,0,0,5431,932a9eb
 top-route-12,jpb,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0),+2.0,0,+15.0,0,0,44555,932a9eb
+lane of top-route-13,jpb_lane,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0 inputs),+10.0,0,+6.8,0,0,5431,51454cc
+top-route-13,jpb,GDS (own extraction; clean make signoff; sign-off PASS; release 1.0 inputs),+2.0,0,+15.0,0,0,44555,51454cc
+top-route-13-eco1 trial,jpb_eco1,one-buffer route trial on top-route-13 (touched nets only; sign-off routing PASS),,,,,508 router markers,,db9ef2a
+top-route-13-eco1 touched,jpb_eco1,ECO route of the 420 touched nets (failed: DRT-1231 in the third pass),,,,,578 router markers,,work before db9ef2a
+top-route-13-eco1 region,jpb_eco1,ECO route of 1364 nets around the new cells (sign-off lvs: 3 shorts),+15.7,0,+14.9,,497 router markers,,work before 2330a19
+top-route-13-eco1 first,jpb_eco1,GDS (every net routed again; sign-off: 30 nets open),-1.4,-1.4,+15.0,,0,44575,work before 2330a19
+top-route-13-eco1,jpb_eco1,GDS (own extraction; every net routed again; release 1.1),-1.4,-1.4,+15.0,,0,44575,release 1.1 commit (README)

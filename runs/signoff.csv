@@ -20,6 +20,27 @@ jpb,setup_slack_ns,0.013884
 jpb,synth_cells,12092
 jpb,timed_endpoints,16642
 jpb,wire_length_um,253619
+jpb_eco1,bench_backlog_growth,0
+jpb_eco1,bench_in_flight_peak,70
+jpb_eco1,bench_mean_walk,4.4478
+jpb_eco1,bench_probes_per_cycle,1
+jpb_eco1,bench_result_rate,1
+jpb_eco1,bench_steals,0
+jpb_eco1,bench_stream_end_ns,127327
+jpb_eco1,bench_stream_start_ns,1888.11
+jpb_eco1,cell_area_um2,2804.73
+jpb_eco1,core_area_um2,65363.5
+jpb_eco1,die_area_um2,65881.6
+jpb_eco1,excepted_endpoints,1076
+jpb_eco1,exceptions,14
+jpb_eco1,hold_slack_ns,0.01501
+jpb_eco1,max_delays_ns,1.25
+jpb_eco1,period_ns,1.25
+jpb_eco1,power_mw,166.291
+jpb_eco1,setup_slack_ns,0.008902
+jpb_eco1,synth_cells,12103
+jpb_eco1,timed_endpoints,16646
+jpb_eco1,wire_length_um,257026
 jpb_lane,bench_backlog_growth,0
 jpb_lane,bench_in_flight_peak,70
 jpb_lane,bench_mean_walk,4.4478

@@ -137,10 +137,12 @@ reason = "the counter clear's cfg_clk flop is a new sink of the cfg_clk tree, on
 # flop and 22 cells of decode and next state on the cfg side, and on the
 # core side the capture and clear gates, 11 buffers, one gate for each of
 # the 171 counter and sum bits and one for each of the five clock gates.
-# Delay cells for hold on the touched endpoints come on top.
+# The route of every net leaves 12 endpoints between +14.6 and +15.0 ps of
+# hold at FF, under the route stage's 15 ps target, and each gets a delay
+# cell (route record of ECO 1, section 2): 225 in all.
 [[goal]]
 figure = "cells_added"
-max    = 213
+max    = 225
 
 [[goal]]
 figure = "cells_moved"

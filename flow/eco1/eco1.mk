@@ -67,7 +67,7 @@ eco1-trial: $(ECO_DIR)/0_start.odb $(ECO_SETTINGS)
 # lane. The scan chain description is written from the ECO's database.
 ECO_HANDOFF     := $(HANDOFF)/jpb_eco1
 ECO_DESCRIPTION := $(ECO_HANDOFF)/jpb_eco1.scan.json
-ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/jpb_eco1
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/jpb_eco1
 
 .PHONY: signoff-eco1 release-eco1 scan-shift-eco1 four-state-eco1 flat-timing-eco1 \
         check-floorplan-final-eco1 check-floorplan-final-eco1-fault
@@ -186,3 +186,18 @@ handoff-eco1: $(ECO_DIR)/final.gds $(ECO_VIEWS) $(ECO_DESCRIPTION) $(ECO_HANDOFF
 	  cp $(ECO_DIR)/$$file $(ECO_HANDOFF)/$$(echo $$file | sed 's/^jpb/jpb_eco1/'); \
 	done
 	@echo "handoff-eco1: release 1.1's top in $(ECO_HANDOFF)"
+
+# ---------------------------------------------------------------- cell record
+# The ECO's netlists join the record: the synthesised patched copy, the
+# edited and routed database and the final one.
+.PHONY: cells-record-eco1
+handoff-eco1: cells-record-eco1
+
+cells-record-eco1: $(APPROVED) $(ECO_NETLIST) $(ECO_DIR)/final.odb
+	$(CELL_RECORD) $(RECORD_MACROS) --level jpb_eco1 --stage synth $(ECO_NETLIST)
+	for stage in 1_eco final; do \
+	  $(CELL_RECORD) $(RECORD_MACROS) --level jpb_eco1 --stage $$stage $(ECO_DIR)/$$stage.odb || exit 1; \
+	done
+
+.PHONY: handoff-sdc-eco1-files
+handoff-sdc-eco1-files: $(ECO_HANDOFF_SDC)

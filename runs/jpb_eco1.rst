@@ -1,0 +1,192 @@
+===================================================
+ECO 1 on the routed top (``jpb_eco1``, release 1.1)
+===================================================
+
+ECO 1 adds the counter clear of the Riobamba-JPB specification, section 16,
+to release 1.0's routed top. The start is the final top database of the
+clean run top-route-13: ``make signoff`` from an empty build folder at
+51454cc, whose inputs of the build equal 932a9eb's (2 h 23 min at 8
+threads, SIGNOFF PASS ``jpb_lane`` with 28 checks and ``jpb`` with 29, every
+project script passed, ``signoff: every step passed``). Its top database
+equals the one the review rebuilt from 932a9eb: setup +13.884 ps, hold
++15.006 ps, wire length 253,619 um, power 166.28 mW.
+
+1. The edit
+===========
+
+``flow/eco1/edit.py`` finds every object by name in the database and adds
+213 cells; every cell of the release stays where it is (LOCKED through the
+legalisation). Synthesis encodes the cfg side's request sequence one-hot
+(``state[0]`` COPY, ``state[1]`` WAIT, ``state[2]`` IDLE, ``state[3]``
+DRAIN), in the release and in the patched copy alike.
+
+.. table:: Cells added by the edit
+
+   ==========================  =====  ==============================================
+   cell                        count  use
+   ==========================  =====  ==============================================
+   AND2x2_ASAP7_75t_R          175    171 counter and sum bits, three in the cfg logic
+   OR2x2_ASAP7_75t_R           7      five clock-gate enables, two in the cfg logic
+   BUFx4_ASAP7_75t_R           11     clear to groups of at most 16 bit gates
+   OR2x4_ASAP7_75t_R           1      clear (active low) root
+   NOR2x1_ASAP7_75t_R          5      clear, link reset, decode, next state
+   XNOR2xp5, XOR2xp5 (R)       3      capture, handshake, request toggle
+   AO22x1_ASAP7_75t_R          3      DRAIN and ack next state, clear_request
+   AND5x1, NAND4xp75, NOR3x1   4      decode of a write to 0x003
+   INVx1_ASAP7_75t_R           3      decode, clear_request and data polarity
+   SDFHx1_ASAP7_75t_L          1      ``u_reg_cfg.clear_request``
+   ==========================  =====  ==============================================
+
+The plan counted 13 sum bits; the registers have 11 (``steals_q`` 3,
+``noworks_q`` 3, ``node_reads_q`` 5), so 171 bits get a gate. The new flop
+joins the cfg_clk chain after its nearest ungated neighbour,
+``u_reg_cfg.we_q``, on that neighbour's clock leaf, and the chain grows from
+89 to 90 flops.
+
+The first form of the edit gated the DRAIN bit and the ack with the write
+alone. Sign-off's equivalence, run on the edited database before any
+routing, failed on exactly those two registers: it compares next states in
+every state, the unreachable ones with two one-hot bits set included, and
+synthesis ORs the terms of every set bit. Both are now rebuilt under the
+write as synthesis maps them, and equiv passes (6 of 6), as do rtl,
+structure and crossings.
+
+2. Routing trial and method
+===========================
+
+One buffer (BUFx2) was put in front of ``u_reg_cfg.we_q/D`` on the routed
+top, in a new session, and routed by ``make eco1-trial``. Earlier trials
+on the lane (one buffer in front of ``u_steal.stl_don_work[0]/D``) had
+shown the two ways the detailed router can take it:
+
+.. table:: One-buffer trials (4 threads)
+
+   ========================  ================  ===================  ===============  =====================
+   trial                     nets with guides  first pass           time             nets with new wires
+   ========================  ================  ===================  ===============  =====================
+   lane, every net           13,957            217 markers, tracks  7 min a pass     not measured (stopped
+                                               of every net         in the second)
+   lane, touched nets only   2                 217 markers          842 s, 2 passes  1 and the new one
+   top, touched nets only    2                 508 markers          2,672 s,         1 and the new one
+                                                                    2 passes
+   ========================  ================  ===================  ===============  =====================
+
+With every net keeping its guides the router assigned tracks to every wire
+of the design again, as in the release's own trial (294,360 violations at
+40% of the first pass). With the guides of every untouched net cleared
+and the touched nets' wires destroyed, only the two touched nets got new
+wires (the DEF before and after compared by ``flow/eco1/rerouted.py``;
+67 and 140 clock nets came back with their ``TAPER`` marks dropped and the
+same shapes). The markers are the router's reading of the release's own
+wires at its tile edges: ``drt::check_drc`` on the lane's routed database,
+before any edit, gives 167, and sign-off's routing check, which leaves such
+markers out, passed on both trial databases (6 of 6 on the top).
+
+The touched-nets method then failed on the real edit, twice:
+
+- Only the 420 touched nets: the first pass left 1,357 markers and the
+  second 578, 70 of them on touched nets in the counter area, where the
+  new gates sit between the release's wires. The third pass stopped with
+  ``[ERROR DRT-1231] Pin u_steal_crossbar.g_work\[1\].work\[36\]/SI does
+  not have access point`` on an untouched net far from the edit.
+- The touched nets and the 944 nets of every cell within 3 um of a new
+  cell (two passes, 497 markers): sign-off's lvs found three shorts
+  (``VDD`` to ``eco1_clear_buffer_10_y``, ``_00525_`` to ``_03400_``,
+  ``_00486_`` to ``net2394``, all in the counter area) and five wires
+  missing from the GDS; every other check that ran passed.
+
+So the ECO keeps 1.0's placement and hold cells and routes every signal
+net again from its kept global-route guides (``ECO_ROUTE_METHOD = all``),
+in the session that edits the database. The router took 2,054 s to 0
+violations in seven passes (7,513, 1,393, 1,169, 78, 2, 2, 0). Delay cells
+for hold then go on every endpoint under 15 ps, as in the release's route
+stage.
+
+The first run of this method routed the delay cells' 24 nets as the
+touched-nets method does, with every other net's guides cleared, and
+sign-off then found 30 nets open (``_02415_``: ``route_hold10190/A`` on M1
+does not reach ``_15197_/A``) and no other fault but the size goal (setup
++9.1 ps at SS, hold +15.0 ps at FF, 26 checks passed). After the route of
+every net the router still holds the design, so the delay cells' nets are
+now routed with every guide in place, as the release's route stage does
+(``route_hold.tcl``); the second run took 1,025 s for that route, from 100
+markers to 0.
+
+3. Results
+==========
+
+After the route of every net the router reported 0 violations, and 12
+endpoints sat between +14.6 and +15.0 ps of hold at FF, under the route
+stage's 15 ps target (``eco: hold eco1_hold10210 HB1xp67_ASAP7_75t_R at
+u_reg_cfg.wdata_q[5]/SI`` and eleven like it, in ``u_ingress``,
+``u_dispatch``, ``u_rob_write``, ``u_steal_crossbar`` and
+``u_reg_core``). The flow's own extraction read setup -1.4 ps on the input
+path from ``s_probe_tuser[10]`` to ``u_ingress.ready_q`` (release 1.0:
++2.0 ps there), which sign-off, whose port budgets count from its own
+reference register, reads as +8.9 ps.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 67 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  lvs          7 of 7 items passed, 250 s
+   PASS  routing      6 of 6 items passed, 337 s
+   PASS  drc          3 of 3 items passed, 1135 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS jpb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``signoff run signoff/jpb_eco1.toml --release`` on the same build ended in
+SIGNOFF PASS (31 checks, the record among them). The table compares the
+ECO's top with release 1.0's, both from sign-off.
+
+.. table:: Release 1.0 (top-route-13) and release 1.1 (top-route-13-eco1)
+
+   ==============================  ==============  ==============
+   figure                          1.0             1.1
+   ==============================  ==============  ==============
+   setup, func, SS / TT / FF (ps)  +13.9 / +193.3  +8.9 / +194.1
+                                   / +278.9        / +279.7
+   setup, shift, SS (ps)           +768.8          +735.2
+   hold, FF, both modes (ps)       +15.0           +15.0
+   port skew (ps)                  45.2            45.2
+   placed cells                    20,681          20,906
+   cells added / moved / removed   -               225 / 0 / 0
+   nets with new wires             -               12,070
+   wire length (um)                253,619         257,026
+   DRC, LVS                        clean           clean
+   static IR drop (%)              1.46            1.46
+   power at TT (mW)                166.28          166.29
+   flat timing setup / hold (ps)   +21.3 / +4.9    +21.2 / +5.0
+   ==============================  ==============  ==============
+
+Timing through the SRAMs, power and IR rest on typical-only SRAM views, so
+those figures are estimates. The ECO cost 5.0 ps of setup at SS, on the
+input path of section 3 whose wires the route of every net changed; hold
+and port skew did not move.
+
+4. Own checks
+=============
+
+On the ECO's top: scan shift of 32 chains intact (12,711 scan flops, chain
+31 with 90 flops), as the scan chain description written from the ECO's
+database gives them; four-state on the patched RTL and on the ECO's
+netlist (2,400 core and 300 cfg cycles after reset); the floorplan check
+of the final database and its fault run; flat timing with release 1.0's
+lanes (setup +21.2 ps, hold +5.0 ps, 22 lane port groups at or below
+flat); the hand-off SDC against sign-off, 6 of 6 within 1 ps. The ECO's
+views were written afresh by the fixed view scripts (``view_tables:
+setup at the smallest slews moved +10.6 to +38.3 ps``); their LEF equals
+release 1.0's byte for byte.
+
+Not run: a single ``make signoff`` from an empty build folder at the
+release commit (the stages of release 1.0 come from top-route-13, and
+their stamps hold at this commit), the comparison of release 1.1's views
+with its own timing, and gate-level simulation of the ECO netlist beyond
+sign-off's gatesim (24 of 24).
+
+Two runs here were disturbed by the build itself: the lane's views, which
+the fixed view scripts wrote again (the same bytes), were missing for
+minutes while an early sign-off of this database and the ECO's views ran,
+so that run failed macros, power and ir and the views stopped; both were
+run again and passed.

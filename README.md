@@ -10,60 +10,113 @@ order. The block is built in ASAP7 for 800 MHz at the slow corner (SS,
 0.63 V, 100 C) on the approved cell list, as a top level (`jpb`) around four
 copies of one lane partition (`jpb_lane`).
 
-![Top level after routing and fill, four lanes and the reorder buffer in the east band (top-route-12)](runs/jpb_route.png)
+![Top level of release 1.1 after the ECO, routing and fill: four lanes, the reorder buffer in the east band (top-route-13-eco1)](runs/jpb_eco1_route.png)
 
-The design is **signed off** at both levels. One `make signoff` from a
-clean checkout of commit 932a9eb with an empty build folder
-(`RUN_NAME=top-route-12`, route record section 20) ran as a single
-invocation in 2 h 51 min at 8 threads and ended in SIGNOFF PASS for the
-lane `jpb_lane` (28 checks) and the top `jpb` (29 checks), with the lock
-check judged at both levels. Every project script passed on that build:
-flat timing of the top with its lanes in both modes at SS and FF (setup
-+21.3 ps, hold +4.9 ps), the comparison of the 22 lane port groups with
-the lane's timing view, scan shift at both levels against the scan chain
-descriptions, four-state on RTL and on the top's netlist, the floorplan
-check of both final databases with its fault run, and the hand-off SDC
-against sign-off (12 of 12 within 1 ps). The release bars (`signoff run
---release`) on that build are given in the section "Release 1.0". The
-pending list (`signoff/pending`) is empty. The RTL is frozen (section
-below).
+## Releases
 
-An earlier clean run of commit b3bec24 (top-route-11, route record
-section 19) also passed at both levels with every project script, but
-with only 0.5 ps of flat setup on the output path to `scan_out[23]`;
-932a9eb adds the ECO's setup target for output ports that took it to
-+21.3 ps.
+Each release is named by its commit. A tag may be added, but nothing
+depends on one.
 
-## Release 1.0
+| release | commit | run | verdicts |
+|---|---|---|---|
+| 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
+| 1.1 (ECO 1) | @RELEASE11@ | top-route-13-eco1: the ECO stages and checks of this commit on the build of top-route-13 (section "Release 1.1") | SIGNOFF PASS `jpb_eco1` (30 checks), release bars PASS (31 checks); every project script on the ECO's top passed; `check-top-views` open in `signoff/pending` |
 
-Release 1.0 is commit 932a9eb, tagged `v1.0`: the commit of the clean
-sign-off run top-route-12. Later commits change only records and
-documents (this README, the route record, the review table, the
-specification's results and the integration figures), not any input of
-the build.
+Release 1.0 is signed off. Release 1.1 is **not signed off** by the rule of
+the specification: no single `make signoff` from an empty build folder has
+run at its commit, and the project's own check of the top's hand-off views
+(`check-top-views`) stays open in `signoff/pending`.
 
-| run | what was run | result |
-|---|---|---|
-| sign-off, top-route-12 | `make signoff RUN_NAME=top-route-12` from a clean clone of 932a9eb with an empty build folder | SIGNOFF PASS `jpb_lane` (28 checks), SIGNOFF PASS `jpb` (29 checks), every project script passes |
-| release bars | `signoff run signoff/jpb_lane.toml --release` and `signoff run signoff/jpb.toml --release` on the same build, each into a folder of its own | SIGNOFF PASS `jpb_lane` (29 checks, its record among them); SIGNOFF PASS `jpb` (30 checks), on its second run: the first failed only its record check, which had read the commit's `runs/signoff.csv` (top-route-9's figures) in place of the run's own (route record section 20) |
-
-To rebuild and check the release, a user runs, in a clone of tag `v1.0`
-placed beside the project's reference documents (so that the sign-off
-command can compare the locked limits) and with an empty `build/`:
+To rebuild and check a release, a user runs, in a clone with an empty
+`build/`:
 
 ```
-make signoff RUN_NAME=<name>   # both levels to GDS, hand-off, sign-off, project scripts (about 3 h at 8 threads)
-make -j2 release               # the release bars on the same build
-make ci                        # the test command (about 6 min)
+git checkout <commit>          # 932a9eb for release 1.0, the commit above for 1.1
+make signoff RUN_NAME=<name>   # every level to GDS, hand-off, sign-off and project scripts (about 3 h 30 min at 8 threads)
+make -j3 release               # the release bars on the same build
+make ci                        # the test command (about 10 min)
 ```
+
+The sign-off command compares the locked limits with `../shared/lock` when
+that folder lies beside the clone; elsewhere its lock check reads N/A
+("there is no ../shared/lock") and the run is judged without it. The
+release commit 932a9eb carries `runs/signoff.csv` of top-route-9, so a
+release run on a fresh clone of 932a9eb fails its record check unless
+`make signoff` has written the file first; release 1.1's commit holds its
+own run's records.
+
+### Release 1.0
 
 `make signoff` stops on the first failing step and ends with `signoff:
 every step passed`. The hand-off views of both levels are then in
-`build/handoff/` (Riobamba-JPB integration notes, section 5). The layout
-is repeatable from the clock tree on: every stage of the lane, and every
-stage of the top apart from its detailed placement (first open item
-below), came out byte for byte the same in the clean runs of b3bec24 and
-932a9eb up to the ECO, where 932a9eb's flow differs.
+`build/handoff/`. The layout is repeatable from the clock tree on: every
+stage of the lane, and every stage of the top apart from its detailed
+placement (open items below), came out byte for byte the same in the clean
+runs of b3bec24 and 932a9eb up to the ECO, where 932a9eb's flow differs,
+and top-route-13's top database equals top-route-12's figures (setup
++13.884 ps, hold +15.006 ps, wire length 253,619 um, power 166.28 mW).
+
+Release 1.0's hand-off Liberty views of the top are wrong on every cfg_clk
+input. `flow/pnr/view_tables.tcl` gave every data port a delay against both
+clocks, so the worst path into a cfg_clk register was launched by core_clk
+and its 8.75 ns launch edge went into the check: the setup arcs of
+`reg_req`, `reg_we`, `reg_addr*` and `reg_wdata*` read 8,758.9 to 8,949.4
+ps at SS and those of `scan_in[31]` 9,088.5 to 9,161.2 ps, where 8.9 to
+199.4 ps and 338.5 to 411.2 ps are right (top-route-13's layout, integration
+notes section 10). Every core_clk output also carried a second figure
+against cfg_clk, of which the right one happened to be written last. Use
+release 1.1's views, or those written by this commit's flow from 1.0's
+database. The lane's views are unaffected: the fixed script writes all 13
+lane view files byte for byte the same, and 1.0's final databases and GDS
+do not depend on the views of the top (`final.odb` 6dbbeb7f..., `final.gds`
+7ced701e... before and after).
+
+### Release 1.1
+
+Release 1.1 is ECO 1, the counter clear by register write (Riobamba-JPB
+specification, section 16). Release 1.0's RTL, tests, constraints and
+scripts are unchanged; the RTL, model, testbench and SDC changes are the
+patches in `eco/`, which `make eco-source` applies to a copy in
+`build/jpb_eco1/src`, and `flow/eco1/` edits release 1.0's routed top. The
+run record is `runs/jpb_eco1.rst`.
+
+The run top-route-13-eco1 took release 1.0's final top from the clean run
+top-route-13 and ran, at this commit's inputs, the ECO stage (62 min at 8
+threads), the final stage, GDS, views and hand-off, then the sign-off
+command and the project's scripts on the ECO's top. The results:
+
+- `signoff run signoff/jpb_eco1.toml --record`: SIGNOFF PASS `jpb_eco1`
+  (30 checks), and `--release` on the same build SIGNOFF PASS (31 checks,
+  the record among them). Setup +8.9 ps at SS in func (release 1.0
+  +13.9 ps), hold +15.0 ps at FF, 225 cells added (213 of the edit and 12
+  delay cells), none moved or removed, ports, pins, outline, placement and
+  clock tree as in release 1.0 but for the new flop, 12,070 nets with new
+  wires (every net was routed again, route record of ECO 1), DRC and LVS
+  clean, equivalence with the resynthesised patched RTL proved.
+- Function of the patched design (`--only lock,design,bench,coverage,mutants`,
+  both seeds): 12 runs pass, `test=clear` among them; mutants 30 of 30 and
+  20 of 20, and 29 of 30 and 19 of 20 at `--seed 2` (the two survivors of
+  release 1.0); coverage 100% of 739 lines and 306 branches. `make
+  bench-eco1` passes all 13 runs, the twelve of release 1.0 unchanged.
+  The sign-off command allows twelve runs, so `test=clear` runs the
+  release's register sequence first, in place of `test=registers`
+  (runs/mutants.rst, section 7).
+- Project scripts on the ECO's top: flat timing with release 1.0's lanes in both modes at SS and FF (setup +21.2 ps, hold +5.0 ps; release 1.0 +21.3 and +4.9 ps), every lane port group at or below flat through the lane's view; scan shift 32 chains intact
+  (12,711 scan flops, chain 31 of 90 flops, as described in
+  `jpb_eco1.scan.json`); four-state on the patched RTL and on the ECO's
+  netlist; the floorplan check of the final database and its fault run;
+  the hand-off SDC against sign-off, 6 of 6 within 1 ps without warnings.
+- `check-top-views` (release 1.0's top with this commit's view scripts)
+  passes every input group and fails on the scan outputs' clock-to-output
+  tables by up to 9.8 ps (`signoff/pending`). Release 1.1's views were
+  written by the same scripts and have not been compared.
+
+The 1.0 stages of this build were not rerun here: top-route-13 built them
+from an empty folder at 51454cc, and their inputs are unchanged at this
+commit (every stage stamp of the lane and of release 1.0's top still
+holds). What was not done: one `make signoff` from an empty build folder
+at this commit (about 3 h 30 min), and `make -j3 release` as one command
+(the lane's and release 1.0's bars were run on top-route-12).
 
 ## Open items and known weaknesses
 
@@ -115,32 +168,34 @@ Changes since the freeze, each with its reason:
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measured figures; the layout figures come from the clean run of release
-1.0 (top-route-12, commit 932a9eb). Paths through the SRAMs rest on their typical-only views,
+measured figures; the layout figures of release 1.0 come from its clean run
+(top-route-12, commit 932a9eb), and the last column gives release 1.1's
+top where ECO 1 changed it ("as release 1.0" for the lane and for figures
+that the ECO does not touch). Paths through the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd |
-| testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 |
-| mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") |
-| coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc |
-| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, top-route-12 (clean run of 932a9eb) |
-| top setup and hold | >= 0 | setup +13.9 ps at SS in func, +181.8 ps at TT, +272.2 ps at FF, +768.8 ps in shift at SS; hold +15.0 ps at FF | top sign-off, top-route-12 (clean run of 932a9eb) |
-| top port skew | <= 62.5 ps | 45.2 ps at worst | top sign-off, top-route-12 |
-| top slew | <= 320 ps | no pin over in either mode at SS, TT or FF; worst 307.9 ps at SS (`_13350_/A2`) | top sign-off, top-route-12 |
-| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-12 |
-| top flat timing | >= 0 | setup +21.3 ps (func, SS, at `scan_out[23]`), +768.8 ps in shift; hold +4.9 ps (func and shift, FF, inside `u_lane3`); every lane port group at or below flat through the lane's view | `make flat-timing`, top-route-12 |
-| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, top-route-12 |
-| lane routing, DRC, LVS | clean | clean | lane sign-off, top-route-12 |
-| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane sign-off, top-route-12 |
-| top channels between lanes | <= 12 um | 9.94 um | top-place-7 |
-| top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 |
-| cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv |
-| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 5.0% of 20,681; none sequential or in the clock tree at either level (top-route-12) | runs/cell_record.csv |
-| total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.46% at worst (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-12 |
-| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-12) | `make scan-shift-* four-state-*` |
+| target | specification | measured | run, commit | release 1.1 (`jpb_eco1`, top-route-13-eco1) |
+|---|---|---|---|---|
+| sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd | as release 1.0 |
+| testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 | 12 of 12 on the patched RTL (`test=clear` with the register sequence); 13 of 13 by `make bench-eco1` |
+| mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") | 30 of 30, 20 of 20; `--seed 2` 29 of 30, 19 of 20 |
+| coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc | 100% of 739 lines and 306 branches |
+| lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, top-route-12 (clean run of 932a9eb) | as release 1.0 |
+| top setup and hold | >= 0 | setup +13.9 ps at SS in func, +181.8 ps at TT, +272.2 ps at FF, +768.8 ps in shift at SS; hold +15.0 ps at FF | top sign-off, top-route-12 (clean run of 932a9eb) | setup +8.9 ps at SS in func, +194.1 ps at TT, +279.7 ps at FF, +735.2 ps in shift at SS; hold +15.0 ps at FF |
+| top port skew | <= 62.5 ps | 45.2 ps at worst | top sign-off, top-route-12 | 45.2 ps |
+| top slew | <= 320 ps | no pin over in either mode at SS, TT or FF; worst 307.9 ps at SS (`_13350_/A2`) | top sign-off, top-route-12 | no pin over (sign-off electrical, 13 of 13) |
+| top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-12 | clean (every net routed again to 0 violations) |
+| top flat timing | >= 0 | setup +21.3 ps (func, SS, at `scan_out[23]`), +768.8 ps in shift; hold +4.9 ps (func and shift, FF, inside `u_lane3`); every lane port group at or below flat through the lane's view | `make flat-timing`, top-route-12 | setup +21.2 ps, hold +5.0 ps |
+| lane clock pin slew at TT | <= 60 ps | 48.1 ps at worst, 0 of 2,384 pins over | lane sign-off, top-route-12 | as release 1.0 |
+| lane routing, DRC, LVS | clean | clean | lane sign-off, top-route-12 | as release 1.0 |
+| lane outline, utilization | 1.2:1 at 52% | 108.432 x 90.720 um, 56% after routing | lane sign-off, top-route-12 | as release 1.0 |
+| top channels between lanes | <= 12 um | 9.94 um | top-place-7 | as release 1.0 |
+| top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 | as release 1.0 |
+| cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv | 0 in the synthesised patched copy, the ECO stage and the final database |
+| SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 5.0% of 20,681; none sequential or in the clock tree at either level (top-route-12) | runs/cell_record.csv | top 5.0% of 20,906 cells |
+| total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst | as release 1.0 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.46% at worst (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-12 | top 1.46% (estimate) |
+| scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-12) | `make scan-shift-* four-state-*` | top 32 chains intact (12,711 scan flops); no unknown control output on the patched RTL or the ECO's netlist |
 
 ## Layout of the repository
 
@@ -168,10 +223,10 @@ CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at both levels, and the own checks' fault runs |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels and of `jpb_eco1` on the patched copy, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at every level, and the own checks' fault runs |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by mode and corner, scan chain description) under `build/handoff/`, with the cell record |
 | `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`), and the hand-off SDC against sign-off's figures (`check-handoff-sdc`); hours |
-| `make -j2 release` | `signoff run --release` on both levels of a build that `make signoff` has judged, into `build/signoff-release/` |
+| `make -j3 release` | `signoff run --release` on the three levels of a build that `make signoff` has judged, into `build/signoff-release/` |
 | `make integration-figures` | the figures section of the integration notes (`doc/integration_figures.rst`) from the build, after `make signoff`; `RUN_NAME`, `INTEGRATION_LANE_RUN` name the runs |
 | `make synth` | approved cell list and synthesis of both levels |
 | `make place-lane`, `make route-lane`, `make place-top`, `make route-top` | the layout stages of one level |
@@ -184,9 +239,19 @@ CI.
 | `make formal-walker`, `make check-formal-walker-fault` | proof (SymbiYosys) that a walker reserved for a steal is idle and that no walking walker has its last read in flight; a bounded search on a faulted lane, which must fail; outside CI |
 | `make formal-result-reset`, `make check-formal-result-reset-fault` | proof (SymbiYosys) that lane mutant #105, the reset of `res_valid` lost, changes no output of the top; a bounded search on a top whose result stage also loses its reset, which must fail; outside CI |
 | `make model` | the Murphi models of the steal and retire protocol |
+| `make eco-source`, `make synth-eco1` | ECO 1: the release's sources copied to `build/jpb_eco1/src` with the patches of `eco/` applied; synthesis of the patched copy (the reference of the ECO's equivalence) |
+| `make eco1` | ECO 1 on release 1.0's routed top: the edit, placement of the new cells and routing (`flow/eco1/eco.py`), fill and views, GDS |
+| `make eco1-trial` | the one-buffer routing trial on release 1.0's routed top, with the nets whose wires changed |
+| `make bench-eco1`, `make four-state-rtl-eco1` | all thirteen runs of the patched testbench, one by one; four-state on the patched RTL |
+| `make signoff-eco1`, `make flat-timing-eco1`, `make scan-shift-eco1`, `make four-state-eco1`, `make check-floorplan-final-eco1`, `make check-handoff-sdc-eco1` | sign-off of `jpb_eco1` and the project's scripts on the ECO's top |
+| `make check-top-views`, `make check-top-views-fault` | the top's Liberty views against the routed top's own timing by port group; the check on release 1.0's views, which must fail |
 
 CI runs `.ci/run` on a clean checkout with an empty home folder. The script
-installs make and Python 3 when they are missing and calls `make ci`. CI
+installs make and Python 3 when they are missing and calls `make ci`. With
+ECO 1's function checks and early check, `.ci/run` took 15 min 3 s at 8
+threads on commit 2330a19 (`/usr/bin/time -v`, a fresh clone with an empty
+home and build folder, run at a lower priority beside the ECO's detailed
+route at 8 threads). The figures below are from earlier commits. CI
 took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
 -v`, from a fresh clone with an empty build folder, 24 December 2026). Other
 jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
