@@ -20,7 +20,10 @@ depends on one.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
-| 1.1 (ECO 1) | @RELEASE11@ | top-route-13-eco1: the ECO stages and checks of this commit on the build of top-route-13 (section "Release 1.1") | SIGNOFF PASS `jpb_eco1` (30 checks), release bars PASS (31 checks); every project script on the ECO's top passed; `check-top-views` open in `signoff/pending` |
+| 1.1 (ECO 1) | 33199cc | top-route-13-eco1: the ECO stages and checks of this commit on the build of top-route-13 (section "Release 1.1") | SIGNOFF PASS `jpb_eco1` (30 checks), release bars PASS (31 checks); every project script on the ECO's top passed; `check-top-views` open in `signoff/pending` |
+
+The commit after 33199cc names it in this table and changes no input of
+the build (`git diff 33199cc HEAD` touches only this file).
 
 Release 1.0 is signed off. Release 1.1 is **not signed off** by the rule of
 the specification: no single `make signoff` from an empty build folder has
