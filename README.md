@@ -254,7 +254,8 @@ installs make and Python 3 when they are missing and calls `make ci`. With
 ECO 1's function checks and early check, `.ci/run` took 15 min 3 s at 8
 threads on commit 2330a19 (`/usr/bin/time -v`, a fresh clone with an empty
 home and build folder, run at a lower priority beside the ECO's detailed
-route at 8 threads). The figures below are from earlier commits. CI
+route at 8 threads), and 7 min 31 s on commit 8e842c6 in the same way with
+no other job running. The figures below are from earlier commits. CI
 took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
 -v`, from a fresh clone with an empty build folder, 24 December 2026). Other
 jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
