@@ -52,7 +52,7 @@ SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift-lane scan-shift
                  check-handoff-sdc \
                  signoff-eco1 flat-timing-eco1 scan-shift-eco1 four-state-rtl-eco1 four-state-eco1 \
                  check-floorplan-final-eco1 check-floorplan-final-eco1-fault check-handoff-sdc-eco1 \
-                 check-top-views check-top-views-fault
+                 check-top-views check-top-views-fault check-top-views-eco1
 
 # A step that fails while signoff/pending lists it under its own name is
 # open, not failed: the run then ends without "every step passed".

@@ -103,12 +103,19 @@ $(eval $(call routed,jpb,$(LANE_DIR)/final.gds))
 # clock-to-output. write_timing_model's boundary arcs are then replaced by
 # tables with the derates and the slews (view_tables.tcl); the three
 # corners run side by side.
+# The clock-to-output tables of the lane keep release 1.0's measurement,
+# since the top of release 1.0 was built and signed off on those views;
+# the tops' tables read the parasitics again at every load point and index
+# each table by load plus pin capacitance (view_tables.tcl and .py).
+VIEW_LOAD_METHOD_jpb_lane := release-1.0
+VIEW_LOAD_METHOD_jpb      := fresh
+
 define view_corner
 THREADS=4 CORNER=$(2) EXPECT=$(BUILD)/$(1)/$(1)_$(3).model.lib SDC_FILE=$(SDC_$(1)) \
 	  $(PNR)/run.sh $(1) views_$(3) final $(PNR)/abstract.tcl && \
-	THREADS=4 CORNER=$(2) EXPECT=$(BUILD)/$(1)/$(1)_$(3).tables SDC_FILE=$(SDC_$(1)) \
+	VIEW_LOAD_METHOD=$(VIEW_LOAD_METHOD_$(1)) THREADS=4 CORNER=$(2) EXPECT=$(BUILD)/$(1)/$(1)_$(3).tables SDC_FILE=$(SDC_$(1)) \
 	  $(PNR)/run.sh $(1) tables_$(3) final $(PNR)/view_tables.tcl && \
-	PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(BUILD)/$(1)/$(1)_$(3).model.lib $(BUILD)/$(1)/$(1)_$(3).tables $(BUILD)/$(1)/$(1)_$(3).lib \
+	VIEW_LOAD_METHOD=$(VIEW_LOAD_METHOD_$(1)) PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(BUILD)/$(1)/$(1)_$(3).model.lib $(BUILD)/$(1)/$(1)_$(3).tables $(BUILD)/$(1)/$(1)_$(3).lib \
 	  flow/$(1)/config.mk $(if $(filter fast,$(3)),early,late)
 endef
 

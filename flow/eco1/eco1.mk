@@ -119,9 +119,9 @@ ECO_VIEWS := $(ECO_DIR)/jpb.lef $(ECO_DIR)/jpb_slow.lib $(ECO_DIR)/jpb_typ.lib $
 define eco_view_corner
 SETTINGS_FILE=$(ECO_SETTINGS) THREADS=4 CORNER=$(1) EXPECT=$(ECO_DIR)/jpb_$(2).model.lib SDC_FILE=$(ECO_SDC) \
 	  $(PNR)/run.sh jpb_eco1 views_$(2) final $(PNR)/abstract.tcl && \
-	SETTINGS_FILE=$(ECO_SETTINGS) THREADS=4 CORNER=$(1) EXPECT=$(ECO_DIR)/jpb_$(2).tables SDC_FILE=$(ECO_SDC) \
+	VIEW_LOAD_METHOD=fresh SETTINGS_FILE=$(ECO_SETTINGS) THREADS=4 CORNER=$(1) EXPECT=$(ECO_DIR)/jpb_$(2).tables SDC_FILE=$(ECO_SDC) \
 	  $(PNR)/run.sh jpb_eco1 tables_$(2) final $(PNR)/view_tables.tcl && \
-	PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(ECO_DIR)/jpb_$(2).model.lib $(ECO_DIR)/jpb_$(2).tables \
+	VIEW_LOAD_METHOD=fresh PYTHONPATH=$(PNR) $(PYTHON) $(PNR)/view_tables.py $(ECO_DIR)/jpb_$(2).model.lib $(ECO_DIR)/jpb_$(2).tables \
 	  $(ECO_DIR)/jpb_$(2).lib $(ECO_SETTINGS) $(3)
 endef
 
@@ -201,3 +201,28 @@ cells-record-eco1: $(APPROVED) $(ECO_NETLIST) $(ECO_DIR)/final.odb
 
 .PHONY: handoff-sdc-eco1-files
 handoff-sdc-eco1-files: $(ECO_HANDOFF_SDC)
+
+# ---------------------------------------------------------------- top views
+# Release 1.1's Liberty views against the ECO's own routed timing by port
+# group, as check-top-views does for release 1.0's top, with the ECO's SDC.
+ECO_VIEWS_DIR := $(BUILD)/top_views_eco1
+
+$(ECO_VIEWS_DIR)/harness.v: $(ECO_DIR)/final.odb flow/handoff/top_views.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/handoff/top_views.py harness $(ECO_DIR)/jpb.v $@
+
+define eco_views_own
+$(ECO_VIEWS_DIR)/$(1).own.ports: $(ECO_DIR)/final.odb $(ECO_SDC) $(LANE_DIR)/jpb_lane_$(1).lib \
+    flow/handoff/top_views.tcl flow/flat/boundary.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	rm -f $$@
+	$$(call top_views_session,own,$(1),$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_DIR),$(ECO_SDC),$(ECO_VIEWS_DIR)/harness.v)
+	grep -q '^top-views: exit 0$$$$' $(ECO_VIEWS_DIR)/$(1).own.log || { tail -20 $(ECO_VIEWS_DIR)/$(1).own.log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(TOP_VIEWS_CORNERS),$(eval $(call eco_views_own,$(corner))))
+
+.PHONY: check-top-views-eco1
+check-top-views-eco1: $(foreach corner,$(TOP_VIEWS_CORNERS),$(ECO_VIEWS_DIR)/$(corner).own.ports) \
+    $(ECO_VIEWS_DIR)/harness.v $(ECO_VIEWS)
+	$(foreach corner,$(TOP_VIEWS_CORNERS),$(call top_views_session,view,$(corner),$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_DIR),$(ECO_SDC),$(ECO_VIEWS_DIR)/harness.v);)
+	$(TOP_VIEWS_VERDICT) $(ECO_VIEWS_DIR) $(ECO_VIEWS_DIR) $(ECO_VIEWS_DIR)/table.txt $(TOP_VIEWS_CORNERS)

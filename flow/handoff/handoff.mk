@@ -122,9 +122,12 @@ top_views_libs = $(call kit_libs,$(TOP_VIEWS_KIT_$(1))) $(PLATFORM_DIR)/lib/NLDM
 TOP_VIEWS_TOOL_own  := openroad -no_splash -no_init -threads 1 -exit
 TOP_VIEWS_TOOL_view := sta -no_init -threads 1 -exit
 
-# $(1) own or view, $(2) corner, $(3) output folder, $(4) folder of the view
-top_views_session = CONTEXT=$(1) CORNER=$(2) LIBS="$(call top_views_libs,$(2))" SDC_FILE=$(TOP_SDC) \
-  ODB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/jpb.spef VIEW=$(4)/jpb_$(2).lib HARNESS=$(TOP_VIEWS_DIR)/harness.v \
+# $(1) own or view, $(2) corner, $(3) output folder, $(4) folder of the view;
+# for another top than release 1.0's, $(5) its folder, $(6) its SDC and
+# $(7) its harness.
+top_views_session = CONTEXT=$(1) CORNER=$(2) LIBS="$(call top_views_libs,$(2))" SDC_FILE=$(or $(6),$(TOP_SDC)) \
+  ODB=$(or $(5),$(TOP_DIR))/final.odb SPEF=$(or $(5),$(TOP_DIR))/jpb.spef VIEW=$(4)/jpb_$(2).lib \
+  HARNESS=$(or $(7),$(TOP_VIEWS_DIR)/harness.v) \
   OUT=$(3)/$(2).$(1).ports timeout 3600 $(TOP_VIEWS_TOOL_$(1)) flow/handoff/top_views.tcl \
   > $(3)/$(2).$(1).log 2>&1; echo "top-views: exit $$?" >> $(3)/$(2).$(1).log
 

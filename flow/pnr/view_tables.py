@@ -6,8 +6,16 @@
 view_tables.tcl: checks by data and clock slew, clock-to-output delays by
 clock slew and load. The level's VIEW_MARGIN (ps, from its settings file)
 is added to every check, and to the delays of a late view or taken from
-those of an early one (EDGE late or early)."""
+those of an early one (EDGE late or early).
 
+VIEW_LOAD_METHOD (environment) is release-1.0 or fresh, as in
+view_tables.tcl. With fresh, each clock-to-output table gets its own load
+axis: the grid's external loads plus the output pin's capacitance, since
+the timer that reads the view adds that capacitance to the port's load
+before it looks the table up (the top's scan_out[31] at SS: 12.82 fF for a
+load of 4 fF and a pin of 8.82 fF)."""
+
+import os
 import re
 import sys
 from collections import defaultdict
@@ -19,6 +27,7 @@ RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"')
 TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)')
 TABLE = re.compile(r'^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall)\(([^)]*)\)\s*\{')
 TEMPLATES_END = re.compile(r'^\s*type\s*\(')
+CAPACITANCE = re.compile(r'^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;')
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 
@@ -59,7 +68,7 @@ def template(name, variable_1, variable_2, index_1, index_2):
             "  }\n"]
 
 
-def table_lines(indent, group, name, table, index_1, index_2, where, margin):
+def table_lines(indent, group, name, table, index_1, index_2, where, margin, load_shift=None):
     rows = []
     for first in index_1:
         row = []
@@ -68,7 +77,11 @@ def table_lines(indent, group, name, table, index_1, index_2, where, margin):
                 sys.exit(f"view_tables: {where} has no figure at {first}, {second}")
             row.append(f"{table[(first, second)] + margin:.5f}")
         rows.append('"' + ", ".join(row) + '"')
-    return [f"{indent}{group}({name}) {{\n",
+    axes_lines = []
+    if load_shift is not None:
+        axes_lines = [f"{indent}  index_1(\"{join(index_1)}\");\n",
+                      f"{indent}  index_2(\"{join(round(load + load_shift, 5) for load in index_2)}\");\n"]
+    return [f"{indent}{group}({name}) {{\n"] + axes_lines + [
             f"{indent}  values({', '.join(rows)});\n",
             f"{indent}}}\n"]
 
@@ -87,6 +100,9 @@ def main(model_path, tables_path, out_path, settings_path, edge):
     if edge not in ("late", "early") or margin < 0:
         sys.exit(f"view_tables: margin {margin_text} and edge {edge} not understood")
     delay_margin = margin if edge == "late" else -margin
+    load_method = os.environ.get("VIEW_LOAD_METHOD", "")
+    if load_method not in ("release-1.0", "fresh"):
+        sys.exit(f"view_tables: VIEW_LOAD_METHOD '{load_method}' is neither release-1.0 nor fresh")
     tables = read_tables(tables_path)
     checks = {key: table for key, table in tables.items() if key[0] != "delay"}
     delays = {key: table for key, table in tables.items() if key[0] == "delay"}
@@ -100,7 +116,7 @@ def main(model_path, tables_path, out_path, settings_path, edge):
     lines = open(model_path).readlines()
     out = []
     used = set()
-    pin = related = kind = None
+    pin = related = kind = capacitance = None
     templates_written = False
     shifts = []
     index = 0
@@ -116,7 +132,10 @@ def main(model_path, tables_path, out_path, settings_path, edge):
             templates_written = True
         match = PIN.match(line)
         if match:
-            pin, related, kind = match.group(1), None, None
+            pin, related, kind, capacitance = match.group(1), None, None, None
+        match = CAPACITANCE.match(line)
+        if match and pin is not None:
+            capacitance = float(match.group(1))
         match = RELATED.match(line)
         if match:
             related = match.group(1)
@@ -141,7 +160,12 @@ def main(model_path, tables_path, out_path, settings_path, edge):
                 key, source = None, {}
             if key in source:
                 index_1, index_2 = axes(source[key])
-                new = table_lines(indent, group, name, source[key], index_1, index_2, " ".join(key), added)
+                shift = None
+                if source is delays and load_method == "fresh":
+                    if capacitance is None:
+                        sys.exit(f"view_tables: output {pin} has no capacitance ahead of its delay table")
+                    shift = capacitance
+                new = table_lines(indent, group, name, source[key], index_1, index_2, " ".join(key), added, shift)
                 before = first_value(block)
                 if before is not None:
                     shifts.append((source[key][(index_1[0], index_2[0])] + added - before, key))

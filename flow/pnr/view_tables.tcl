@@ -14,6 +14,19 @@ set design $::env(DESIGN_NAME)
 set level_dir [file dirname $::env(EXPECT)]
 set corner [string tolower $::env(CORNER)]
 
+# VIEW_LOAD_METHOD says how the clock-to-output tables are measured.
+# release-1.0: every load point follows the last in one session. The timer
+# keeps the parasitic reduction of an output net from its first load, so
+# the later points of the table carry that load (scan_out[0] of the top at
+# FF: 449.0 ps at 5.76 fF after 1.44 fF, 454.6 ps with the parasitics read
+# again). The lane's views keep it, since release 1.0 signed off with them.
+# fresh: the parasitics are read again at every point.
+set load_method [expr {[info exists ::env(VIEW_LOAD_METHOD)] ? $::env(VIEW_LOAD_METHOD) : ""}]
+if {$load_method ni {release-1.0 fresh}} {
+  puts "view_tables: VIEW_LOAD_METHOD '$load_method' is neither release-1.0 nor fresh"
+  exit 1
+}
+
 # Drive, load and port delays come from the grid below, and only the clock
 # of each port delay is kept. A port timed against another clock would carry
 # that clock's launch edge into its checks, 8.75 ns for core_clk into a
@@ -137,6 +150,9 @@ foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_ports
   foreach load $loads {
     set_load $load $outputs
+    if {$load_method eq "fresh"} {
+      read_spef $level_dir/$design.spef
+    }
     foreach port $outputs {
       set name [get_full_name $port]
       foreach transition {rise fall} {
