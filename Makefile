@@ -17,8 +17,10 @@ include tb/tb.mk
 include flow/flow.mk
 include tests/tests.mk
 include tests/formal/formal.mk
-include flow/eco1/eco1.mk
+# eco.mk first: eco1.mk names its netlist (ECO_NETLIST) among prerequisites,
+# which make reads when it reads the rule.
 include eco/eco.mk
+include flow/eco1/eco1.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command.  Each step stops the run on a failure.

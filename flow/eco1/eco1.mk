@@ -72,7 +72,7 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/jpb_eco1
 .PHONY: signoff-eco1 release-eco1 scan-shift-eco1 four-state-eco1 flat-timing-eco1 \
         check-floorplan-final-eco1 check-floorplan-final-eco1-fault
 
-signoff-eco1:
+signoff-eco1: $(ECO_NETLIST)
 	signoff run signoff/jpb_eco1.toml --record -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
 
 release-eco1:
