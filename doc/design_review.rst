@@ -333,6 +333,46 @@ DR-22.
      - flat timing in func and shift at SS
      - passes in the clean run top-route-12: flat setup +21.3 ps at
        ``scan_out[23]`` (+0.5 ps in top-route-11 without the target)
+   * - DR-31
+     - The top's Liberty views of release 1.0 time every data port against
+       both clocks, so the worst path into a cfg_clk register is launched
+       by core_clk and its 8.75 ns launch edge goes into a check labelled
+       cfg_clk: ``reg_*`` setup arcs of 8,758.9 to 8,949.4 ps at SS and
+       ``scan_in[31]`` 9,088.5 to 9,161.2 ps, where the block needs 8.9 to
+       199.4 and 338.5 to 411.2 ps.
+     - serious
+     - Each port is timed only from the clock of its own port delay in the
+       SDC (``view_tables.tcl``), and a second figure for one table point
+       stops the view (``view_tables.py``).
+     - ``make check-top-views`` on release 1.0's top and
+       ``check-top-views-eco1`` on release 1.1's; ``make
+       check-top-views-fault`` fails on views written by release 1.0's
+       scripts
+     - passes in top-route-14: ``check-top-views`` and
+       ``check-top-views-eco1`` PASS, cfg_clk input groups within 0.6 to
+       4.4 ps pessimistic; the fault run fails on the cfg_clk inputs by
+       8,751 to 8,754 ps
+   * - DR-32
+     - The clock-to-output tables of the top's views time every load point
+       in one session; the timer keeps an output net's parasitic reduction
+       from its first timing, without the port load, and the integrator's
+       timer adds the output pin's 3.7 to 23.3 fF of capacitance to the
+       load before it reads the table.  ``scan_out[31]`` read up to 9.8 ps
+       optimistic in setup at TT and 14.7 ps pessimistic in hold at FF
+       against the top's own timing.
+     - minor
+     - The tops' tables read the parasitics again at every point and give
+       each table its own load axis, the load plus the pin's capacitance
+       (``VIEW_LOAD_METHOD`` fresh).  The lane keeps release 1.0's
+       measurement, on which release 1.0's top was built and signed off;
+       measured afresh its delays read up to 6.6 ps higher at SS for loads
+       up to 11.52 fF, and flat timing finds every lane port group at or
+       below flat.
+     - ``make check-top-views``, ``check-top-views-eco1``; flat timing on
+       both tops for the lane
+     - passes in top-route-14: scan outputs of both tops 0.6 to 5.9 ps
+       pessimistic; flat timing on both tops, 22 lane port groups at or
+       below flat
 
 2. ECO 1
 ========

@@ -422,11 +422,41 @@ does not have.  The views of this commit's flow time each port from the
 clock of its own port delay only; the lane's views come out byte for byte
 the same.
 
+The clock-to-output tables of release 1.0's top views are wrong as well.
+The view script timed every load point of a table in one session, and the
+timer kept each output net's parasitic reduction from the first timing,
+which had no port load; it also left the output pins with the 3.7 to
+23.3 fF of pin capacitance that the model writer gives them, which the
+integrator's timer adds to the port's load before the table is looked up.
+Against the top's own timing (``make check-top-views-fault``, which writes
+the views again with release 1.0's scripts) the ``scan_out[30:0]`` setup
+arcs read up to 5.1 ps optimistic at SS and 7.2 ps at TT, ``scan_out[31]``
+8.5 and 9.8 ps, and the hold arcs of both 16.5 and 14.7 ps pessimistic at
+FF.  The views of this commit's flow read the parasitics again at every
+point of a clock-to-output table and index each table by the load plus the
+pin's capacitance.
+
 The check ``make check-top-views`` compares the top's views with the
-routed top's own timing by port group.  Every input group agrees at SS, TT
-and FF.  The scan outputs do not: their clock-to-output tables read up to
-9.8 ps optimistic in setup at TT and 16.5 ps pessimistic in hold at FF, so
-an integrator should keep that margin on ``scan_out*`` paths.  The item is
-open in ``signoff/pending``.  The check was run on release 1.0's top with
-views written by this commit's scripts; release 1.1's views come from the
-same scripts and were not compared.
+routed top's own timing by port group, at SS, TT and FF, and ``make
+check-top-views-eco1`` does the same for release 1.1's top with its own
+SDC; a view may read at most 1 ps optimistic and 10 ps pessimistic.  Their
+results in the clean run are in section 10.3.
+
+The lane's views keep release 1.0's way of measuring, since release 1.0's
+top was built and signed off on them; their 13 files are the same byte for
+byte.  Measured afresh, the lane's clock-to-output delays read 0.2 to
+6.6 ps higher at SS for loads up to 11.52 fF and up to 16.9 ps higher at
+92.16 fF (FF: up to 3.7 and 12.5 ps); flat timing, which compares every
+lane port group through the view with the flat netlist, finds every group
+at or below flat on both tops.
+
+10.3 Views checked against the tops' own timing
+-----------------------------------------------
+
+In the clean run top-route-14 both checks passed: at SS, TT and FF the
+45 port-group figures of release 1.0's top and the 45 of release 1.1's
+lie between 5.9 ps pessimistic and 0.4 ps optimistic against each top's
+own routed timing (1 ps optimistic and 10 ps pessimistic allowed).  The
+scan outputs read 0.6 to 5.9 ps pessimistic, the ``reg`` and ``scan_31``
+inputs 0.6 to 4.4 ps.  The table of each check is in the route record of
+ECO 1, section 5, for release 1.1's top.

@@ -179,14 +179,134 @@ views were written afresh by the fixed view scripts (``view_tables:
 setup at the smallest slews moved +10.6 to +38.3 ps``); their LEF equals
 release 1.0's byte for byte.
 
-Not run: a single ``make signoff`` from an empty build folder at the
-release commit (the stages of release 1.0 come from top-route-13, and
-their stamps hold at this commit), the comparison of release 1.1's views
-with its own timing, and gate-level simulation of the ECO netlist beyond
-sign-off's gatesim (24 of 24).
+Not run in top-route-13-eco1: a single ``make signoff`` from an empty
+build folder (the stages of release 1.0 came from top-route-13), and the
+comparison of release 1.1's views with its own timing; both ran in
+top-route-14 (section 5). Not run at all: gate-level simulation of the ECO
+netlist beyond sign-off's gatesim (24 of 24).
 
 Two runs here were disturbed by the build itself: the lane's views, which
 the fixed view scripts wrote again (the same bytes), were missing for
 minutes while an early sign-off of this database and the ECO's views ran,
 so that run failed macros, power and ir and the views stopped; both were
 run again and passed.
+
+5. Clean run top-route-14
+=========================
+
+Commit b54a677 fixed the clock-to-output tables of the tops' views (the
+timer had kept each output net's parasitic reduction from its first
+timing, and the integrator's timer added the output pin's capacitance to
+the load; integration notes, section 10.2). ``make signoff THREADS=8
+RUN_NAME=top-route-14`` then ran in a fresh clone of b54a677 with an empty
+build folder. It built the lane, release 1.0's top, the ECO stage (47 min),
+the final stage, GDS, views and hand-off in 2 h 43 min, and stopped at the
+ECO's cell record:
+
+.. code-block:: text
+
+   cell_record: error: build/jpb_eco1/synth.v is missing
+   make: *** [flow/eco1/eco1.mk:197: cells-record-eco1] Error 2
+
+The rule named the patched copy's netlist through ``ECO_NETLIST``, which
+``eco/eco.mk`` defines but the Makefile read after ``flow/eco1/eco1.mk``,
+so make saw no prerequisite there (nor for the sign-off of ``jpb_eco1``,
+which reads the same netlist); the earlier builds had that netlist from
+CI. f2ba76b reads ``eco/eco.mk`` first and names the netlist for the
+sign-off too; it changes ``Makefile`` and ``flow/eco1/eco1.mk`` only, and
+no stage's stamp. ``make signoff`` again in the same clone and build
+folder at f2ba76b synthesised the patched copy (12,103 cells, as before),
+rebuilt nothing else, and ran every sign-off and project script in 1 h
+10 min, ending in ``signoff: every step passed``. This is not one run of
+one commit from an empty folder; that run, at f2ba76b, was not made.
+
+The layout is the one of top-route-13 and top-route-13-eco1: the GDS of
+the lane, of release 1.0's top and of the ECO's top are the same byte for
+byte (sha256 ``590bddcb...``, ``7ced701e...``, ``2cd86ebb...``), the SPEF
+files differ only in their date line, the flow's final timing reports are
+the same, and the lane's 13 view files are the same. The top's database
+files differ in bytes after the detailed placement and after the detailed
+route, with the same GDS and SPEF. Every figure of sections 3 and 4 stands
+for this run; the sign-off figures in ``runs/signoff.csv`` came out the
+same, so that file is unchanged. The cell record's rows name the run top-route-14 and
+the commit ``f2ba76b-modified``: the second part wrote them again while
+the first part's rows stood uncommitted in the clone.
+
+.. code-block:: text
+
+   SIGNOFF PASS jpb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jpb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS jpb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS hand-off SDC: 12 of 12 within 1 ps of sign-off, without warnings
+   PASS hand-off SDC: 6 of 6 within 1 ps of sign-off, without warnings
+   PASS top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   FAIL top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   check-top-views-fault: the check failed on the views of release 1.0, as expected
+   PASS top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   signoff: every step passed
+
+The release bars on the same build (``make release-lane``, ``release-top``
+and ``release-eco1`` at 4 threads each, started as the sign-off of each
+level had written its record):
+
+.. code-block:: text
+
+   SIGNOFF PASS jpb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jpb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS jpb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1's views against the ECO's own timing by port group
+(``check-top-views-eco1``; view minus own, ps; a view may read 1 ps
+optimistic and 10 ps pessimistic):
+
+.. code-block:: text
+
+   ======  =======  =========  =====  =======  =======  ==========
+   corner  group    direction  check  view     own      view - own
+   ======  =======  =========  =====  =======  =======  ==========
+   slow    probe    input      setup  +546.4   +549.5   -3.1
+   slow    probe    input      hold   -382.8   -378.3   -4.5
+   slow    probe    output     setup  -315.5   -310.6   -4.9
+   slow    reg      input      setup  +4875.4  +4876.6  -1.2
+   slow    reg      input      hold   -44.1    -41.1    -3.0
+   slow    reg      output     setup  +4647.3  +4651.0  -3.7
+   slow    result   input      setup  +684.1   +683.7   +0.4
+   slow    result   input      hold   -339.2   -335.3   -3.9
+   slow    result   output     setup  -218.5   -213.5   -5.0
+   slow    scan     input      setup  +599.1   +598.9   +0.2
+   slow    scan     input      hold   -348.5   -344.7   -3.8
+   slow    scan     output     setup  -484.9   -479.0   -5.9
+   slow    scan_31  input      setup  +4582.2  +4586.0  -3.8
+   slow    scan_31  input      hold   +272.7   +273.3   -0.6
+   slow    scan_31  output     setup  +4145.0  +4148.6  -3.6
+   typ     probe    input      setup  +608.6   +611.4   -2.8
+   typ     probe    input      hold   -299.3   -294.9   -4.4
+   typ     probe    output     setup  -85.0    -79.6    -5.4
+   typ     reg      input      setup  +4911.3  +4913.4  -2.1
+   typ     reg      input      hold   -41.0    -38.1    -2.9
+   typ     reg      output     setup  +4740.8  +4744.1  -3.3
+   typ     result   input      setup  +710.0   +710.4   -0.4
+   typ     result   input      hold   -273.8   -269.1   -4.7
+   typ     result   output     setup  -22.8    -17.3    -5.5
+   typ     scan     input      setup  +701.8   +702.1   -0.3
+   typ     scan     input      hold   -281.9   -277.4   -4.5
+   typ     scan     output     setup  -215.5   -210.1   -5.4
+   typ     scan_31  input      setup  +4682.7  +4687.0  -4.3
+   typ     scan_31  input      hold   +194.2   +195.4   -1.2
+   typ     scan_31  output     setup  +4371.4  +4374.7  -3.3
+   fast    probe    input      setup  +639.1   +642.2   -3.1
+   fast    probe    input      hold   -253.5   -249.2   -4.3
+   fast    probe    output     hold   +404.0   +404.7   -0.7
+   fast    reg      input      setup  +4933.0  +4935.3  -2.3
+   fast    reg      input      hold   -42.4    -39.3    -3.1
+   fast    reg      output     hold   +106.5   +108.6   -2.1
+   fast    result   input      setup  +723.0   +723.8   -0.8
+   fast    result   input      hold   -239.6   -234.9   -4.7
+   fast    result   output     hold   +332.7   +333.2   -0.5
+   fast    scan     input      setup  +755.3   +756.2   -0.9
+   fast    scan     input      hold   -245.1   -240.6   -4.5
+   fast    scan     output     hold   +389.6   +390.2   -0.6
+   fast    scan_31  input      setup  +4742.8  +4747.2  -4.4
+   fast    scan_31  input      hold   +144.6   +146.2   -1.6
+   fast    scan_31  output     hold   +383.8   +385.8   -2.0
+   ======  =======  =========  =====  =======  =======  ==========

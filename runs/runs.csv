@@ -35,4 +35,7 @@ top-route-13-eco1 trial,jpb_eco1,one-buffer route trial on top-route-13 (touched
 top-route-13-eco1 touched,jpb_eco1,ECO route of the 420 touched nets (failed: DRT-1231 in the third pass),,,,,578 router markers,,work before db9ef2a
 top-route-13-eco1 region,jpb_eco1,ECO route of 1364 nets around the new cells (sign-off lvs: 3 shorts),+15.7,0,+14.9,,497 router markers,,work before 2330a19
 top-route-13-eco1 first,jpb_eco1,GDS (every net routed again; sign-off: 30 nets open),-1.4,-1.4,+15.0,,0,44575,work before 2330a19
-top-route-13-eco1,jpb_eco1,GDS (own extraction; every net routed again; release 1.1),-1.4,-1.4,+15.0,,0,44575,release 1.1 commit (README)
+top-route-13-eco1,jpb_eco1,GDS (own extraction; every net routed again; first form of release 1.1),-1.4,-1.4,+15.0,,0,44575,33199cc
+lane of top-route-14,jpb_lane,GDS (own extraction; make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13),+10.0,0,+6.8,0,0,5431,b54a677 and f2ba76b
+top-route-14,jpb,GDS (own extraction; make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13),+2.0,0,+15.0,0,0,44555,b54a677 and f2ba76b
+top-route-14-eco1,jpb_eco1,GDS (own extraction; ECO stage from an empty build folder; same GDS as top-route-13-eco1; release 1.1),-1.4,-1.4,+15.0,,0,44575,b54a677 and f2ba76b

@@ -20,22 +20,23 @@ depends on one.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
-| 1.1 (ECO 1) | 33199cc | top-route-13-eco1: the ECO stages and checks of this commit on the build of top-route-13 (section "Release 1.1") | SIGNOFF PASS `jpb_eco1` (30 checks), release bars PASS (31 checks); every project script on the ECO's top passed; `check-top-views` open in `signoff/pending` |
+| 1.1 (ECO 1) | the commit "Release 1.1 records" (named in the commit after it) | top-route-14: `make signoff THREADS=8` in a fresh clone of b54a677 with an empty build folder built all three levels to GDS, views and hand-off in 2 h 43 min and stopped at the ECO's cell record, whose netlist make had not been asked to build; f2ba76b fixed that order (it changes only `Makefile` and `flow/eco1/eco1.mk`, no stamp of any stage), and `make signoff` again on the same build at f2ba76b built the ECO's netlist and ran every sign-off and project script (1 h 10 min; 3 h 53 min in all); then the release bars on the same build; the release commit adds only this run's records (`git diff f2ba76b` of the release commit touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
 
-The commit after 33199cc names it in this table and changes no input of
-the build (`git diff 33199cc HEAD` touches only this file).
-
-Release 1.0 is signed off. Release 1.1 is **not signed off** by the rule of
-the specification: no single `make signoff` from an empty build folder has
-run at its commit, and the project's own check of the top's hand-off views
-(`check-top-views`) stays open in `signoff/pending`.
+Commit 33199cc first carried release 1.1's ECO, signed off on the build of
+top-route-13 without a run from an empty folder and with the check of the
+top's views open. b54a677 fixed the tops' clock-to-output tables, and
+top-route-14 built every level from an empty folder. It is not the single
+`make signoff` at one commit that the specification's release rule asks
+for: that run stopped after the layout, and its sign-off steps ran in a
+second `make signoff` at f2ba76b on the same build. A single run at
+f2ba76b (about 3 h 50 min at 8 threads) has not been made.
 
 To rebuild and check a release, a user runs, in a clone with an empty
 `build/`:
 
 ```
 git checkout <commit>          # 932a9eb for release 1.0, the commit above for 1.1
-make signoff RUN_NAME=<name>   # every level to GDS, hand-off, sign-off and project scripts (about 3 h 30 min at 8 threads)
+make signoff RUN_NAME=<name>   # every level to GDS, hand-off, sign-off and project scripts (about 3 h 50 min at 8 threads)
 make -j3 release               # the release bars on the same build
 make ci                        # the test command (about 10 min)
 ```
@@ -84,7 +85,7 @@ patches in `eco/`, which `make eco-source` applies to a copy in
 run record is `runs/jpb_eco1.rst`.
 
 The run top-route-13-eco1 took release 1.0's final top from the clean run
-top-route-13 and ran, at this commit's inputs, the ECO stage (62 min at 8
+top-route-13 and ran, at 33199cc's inputs, the ECO stage (62 min at 8
 threads), the final stage, GDS, views and hand-off, then the sign-off
 command and the project's scripts on the ECO's top. The results:
 
@@ -109,17 +110,30 @@ command and the project's scripts on the ECO's top. The results:
   `jpb_eco1.scan.json`); four-state on the patched RTL and on the ECO's
   netlist; the floorplan check of the final database and its fault run;
   the hand-off SDC against sign-off, 6 of 6 within 1 ps without warnings.
-- `check-top-views` (release 1.0's top with this commit's view scripts)
-  passes every input group and fails on the scan outputs' clock-to-output
-  tables by up to 9.8 ps (`signoff/pending`). Release 1.1's views were
-  written by the same scripts and have not been compared.
+- The views of both tops against their own routed timing by port group
+  at SS, TT and FF (`make check-top-views`, `make check-top-views-eco1`,
+  top-route-14): every one of the 45 port-group figures of each top lies
+  between 5.9 ps pessimistic and 0.4 ps optimistic, against 10 ps and 1 ps
+  allowed; the scan outputs read 0.6 to 5.9 ps pessimistic. The fault run
+  on views written by 932a9eb's scripts fails as it should, on the
+  cfg_clk inputs (8,751 to 8,754 ps pessimistic) and on the scan outputs
+  (up to 9.8 ps optimistic).
 
-The 1.0 stages of this build were not rerun here: top-route-13 built them
-from an empty folder at 51454cc, and their inputs are unchanged at this
-commit (every stage stamp of the lane and of release 1.0's top still
-holds). What was not done: one `make signoff` from an empty build folder
-at this commit (about 3 h 30 min), and `make -j3 release` as one command
-(the lane's and release 1.0's bars were run on top-route-12).
+Release 1.0's top views also miss on the clock-to-output arcs: the view
+script timed every load point in one session, the timer kept each output
+net's parasitic reduction from its first timing, and the output pins'
+capacitance was counted again at the integrator's side, so the
+`scan_out[30:0]` setup arcs read up to 5.1 ps optimistic at SS (7.2 ps at
+TT), `scan_out[31]` 8.5 ps (9.8 ps), and their hold arcs 16.5 and 14.7 ps
+pessimistic at FF (`make check-top-views-fault`, which writes the views
+again with 932a9eb's scripts). b54a677 reads the parasitics again at
+every point and indexes each table by load plus pin capacitance. The
+lane's views keep release 1.0's measurement and stay the same byte for
+byte (open items).
+
+The sign-off figures of the ECO's top in top-route-14 equal those of
+top-route-13-eco1 above, since the layout is the same (GDS of every level
+byte for byte; route record of ECO 1, section 5).
 
 ## Open items and known weaknesses
 
@@ -151,6 +165,15 @@ at this commit (about 3 h 30 min), and `make -j3 release` as one command
   by any run (Riobamba-JPB interface, section 6).
 - Timing, power and IR figures through the SRAMs rest on their
   typical-only views with a 10% derate, so they are estimates.
+- The lane's Liberty views keep release 1.0's way of timing their
+  clock-to-output tables, since release 1.0's top was built and signed
+  off on them. Measured again with the parasitics read at every point, on
+  top-route-13's lane, those delays read 0.2 to 6.6 ps higher at SS for
+  loads up to 11.52 fF and up to 16.9 ps at 92.16 fF (FF: 3.7 and
+  12.5 ps). Flat timing, which times the top with the lanes' netlists,
+  finds every lane port group at or below flat on both tops, so the
+  views were not optimistic where the tops use them; an integrator using
+  the lane's views elsewhere should keep that margin.
 
 ## RTL freeze
 
@@ -177,7 +200,7 @@ top where ECO 1 changed it ("as release 1.0" for the lane and for figures
 that the ECO does not touch). Paths through the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
-| target | specification | measured | run, commit | release 1.1 (`jpb_eco1`, top-route-13-eco1) |
+| target | specification | measured | run, commit | release 1.1 (`jpb_eco1`, top-route-13-eco1 and top-route-14, one layout) |
 |---|---|---|---|---|
 | sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd | as release 1.0 |
 | testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 | 12 of 12 on the patched RTL (`test=clear` with the register sequence); 13 of 13 by `make bench-eco1` |
@@ -228,7 +251,7 @@ CI.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels and of `jpb_eco1` on the patched copy, cell-list checks, the lane through global placement with its fault checks, `signoff run --early` at every level, and the own checks' fault runs |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, DEF, SDC by mode and corner, scan chain description) under `build/handoff/`, with the cell record |
-| `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`), and the hand-off SDC against sign-off's figures (`check-handoff-sdc`); hours |
+| `make signoff` | `make`, then the sign-off command on the lane and the top, flat timing, scan shift and four-state simulations, the floorplan check of the final databases with its fault run (`check-floorplan-final-fault`), and the hand-off SDC against sign-off's figures (`check-handoff-sdc`); the same for the ECO's top (`jpb_eco1`), and the tops' Liberty views against their own timing (`check-top-views`, its fault run, `check-top-views-eco1`); hours |
 | `make -j3 release` | `signoff run --release` on the three levels of a build that `make signoff` has judged, into `build/signoff-release/` |
 | `make integration-figures` | the figures section of the integration notes (`doc/integration_figures.rst`) from the build, after `make signoff`; `RUN_NAME`, `INTEGRATION_LANE_RUN` name the runs |
 | `make synth` | approved cell list and synthesis of both levels |
@@ -247,7 +270,7 @@ CI.
 | `make eco1-trial` | the one-buffer routing trial on release 1.0's routed top, with the nets whose wires changed |
 | `make bench-eco1`, `make four-state-rtl-eco1` | all thirteen runs of the patched testbench, one by one; four-state on the patched RTL |
 | `make signoff-eco1`, `make flat-timing-eco1`, `make scan-shift-eco1`, `make four-state-eco1`, `make check-floorplan-final-eco1`, `make check-handoff-sdc-eco1` | sign-off of `jpb_eco1` and the project's scripts on the ECO's top |
-| `make check-top-views`, `make check-top-views-fault` | the top's Liberty views against the routed top's own timing by port group; the check on release 1.0's views, which must fail |
+| `make check-top-views`, `make check-top-views-fault`, `make check-top-views-eco1` | the top's Liberty views against the routed top's own timing by port group (at most 1 ps optimistic, 10 ps pessimistic); the check on release 1.0's views, which must fail; the same check on release 1.1's top |
 
 CI runs `.ci/run` on a clean checkout with an empty home folder. The script
 installs make and Python 3 when they are missing and calls `make ci`. With
@@ -255,7 +278,8 @@ ECO 1's function checks and early check, `.ci/run` took 15 min 3 s at 8
 threads on commit 2330a19 (`/usr/bin/time -v`, a fresh clone with an empty
 home and build folder, run at a lower priority beside the ECO's detailed
 route at 8 threads), and 7 min 31 s on commit 8e842c6 in the same way with
-no other job running. The figures below are from earlier commits. CI
+no other job running; on commit b54a677 it took 7 min 49 s on 7 cores
+beside the clean run top-route-14 (`ci: 8 passed, 0 failed`). The figures below are from earlier commits. CI
 took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
 -v`, from a fresh clone with an empty build folder, 24 December 2026). Other
 jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
