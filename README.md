@@ -20,7 +20,7 @@ depends on one.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
-| 1.1 (ECO 1) | the commit "Release 1.1 records" (named in the commit after it) | top-route-14: `make signoff THREADS=8` in a fresh clone of b54a677 with an empty build folder built all three levels to GDS, views and hand-off in 2 h 43 min and stopped at the ECO's cell record, whose netlist make had not been asked to build; f2ba76b fixed that order (it changes only `Makefile` and `flow/eco1/eco1.mk`, no stamp of any stage), and `make signoff` again on the same build at f2ba76b built the ECO's netlist and ran every sign-off and project script (1 h 10 min; 3 h 53 min in all); then the release bars on the same build; the release commit adds only this run's records (`git diff f2ba76b` of the release commit touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
+| 1.1 (ECO 1) | b4b4a44 | top-route-14: `make signoff THREADS=8` in a fresh clone of b54a677 with an empty build folder built all three levels to GDS, views and hand-off in 2 h 43 min and stopped at the ECO's cell record, whose netlist make had not been asked to build; f2ba76b fixed that order (it changes only `Makefile` and `flow/eco1/eco1.mk`, no stamp of any stage), and `make signoff` again on the same build at f2ba76b built the ECO's netlist and ran every sign-off and project script (1 h 10 min; 3 h 53 min in all); then the release bars on the same build; the release commit adds only this run's records (`git diff f2ba76b b4b4a44` touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
 
 Commit 33199cc first carried release 1.1's ECO, signed off on the build of
 top-route-13 without a run from an empty folder and with the check of the
@@ -30,6 +30,9 @@ top-route-14 built every level from an empty folder. It is not the single
 for: that run stopped after the layout, and its sign-off steps ran in a
 second `make signoff` at f2ba76b on the same build. A single run at
 f2ba76b (about 3 h 50 min at 8 threads) has not been made.
+
+The commit after b4b4a44 names it in this table and changes no input of
+the build (`git diff b4b4a44 HEAD` touches only this file).
 
 To rebuild and check a release, a user runs, in a clone with an empty
 `build/`:
