@@ -282,7 +282,8 @@ threads on commit 2330a19 (`/usr/bin/time -v`, a fresh clone with an empty
 home and build folder, run at a lower priority beside the ECO's detailed
 route at 8 threads), and 7 min 31 s on commit 8e842c6 in the same way with
 no other job running; on commit b54a677 it took 7 min 49 s on 7 cores
-beside the clean run top-route-14 (`ci: 8 passed, 0 failed`). The figures below are from earlier commits. CI
+beside the clean run top-route-14 (`ci: 8 passed, 0 failed`), and 8 min
+14 s on commit a236e41 with no other job running. The figures below are from earlier commits. CI
 took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
 -v`, from a fresh clone with an empty build folder, 24 December 2026). Other
 jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
