@@ -108,8 +108,14 @@ reason = "request and acknowledge toggles of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_cfg.lane_enable", "u_reg_cfg.queue_threshold", "u_reg_cfg.chain_threshold", "u_reg_cfg.addr_q", "u_reg_cfg.clear_request", "u_reg_core.snapshot"]
-reason = "register values, read address, counter clear and read snapshot, held until the far side has taken them on its synchronised toggle"
+from   = ["u_reg_cfg.clear_request"]
+to     = ["u_reg_core.probe_count", "u_reg_core.result_count", "u_reg_core.steal_count", "u_reg_core.nowork_count", "u_reg_core.node_read_count", "u_reg_core.steals_q", "u_reg_core.noworks_q", "u_reg_core.node_reads_q", "u_reg_core.u_probe_gate.u_icg", "u_reg_core.u_result_gate.u_icg", "u_reg_core.u_steal_gate.u_icg", "u_reg_core.u_nowork_gate.u_icg", "u_reg_core.u_node_read_gate.u_icg"]
+reason = "counter clear (release 1.1, ECO 1) into the five event counters, their per-cycle sums and the five counter clock gates: held data like the register values, set with the write and held until the far side has taken it on its synchronised toggle (Riobamba-JPB design review, ECO1-3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cfg.lane_enable", "u_reg_cfg.queue_threshold", "u_reg_cfg.chain_threshold", "u_reg_cfg.addr_q", "u_reg_core.snapshot"]
+reason = "register values, read address and read snapshot, held until the far side has taken them on its synchronised toggle"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
