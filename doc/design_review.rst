@@ -431,7 +431,9 @@ in the following table.
      - The ECO's own copies of both mode SDC files add the counters, the
        sums and the five gate enables to the cfg-to-core exception, with
        its bound, no hold check and its reason (Riobamba-JPB
-       specification, section 16.2).
+       specification, section 16.2).  The sign-off configuration of
+       ``jpb_eco1`` gives the clear a crossing entry of its own that names
+       the same registers and gates as its destinations.
      - ``jpb_eco1`` sign-off: slack at FF in both modes, crossings check
      - passes, jpb_eco1 sign-off of top-route-13-eco1: hold +15.0 ps at FF in both modes, crossings 5 of 5
    * - ECO1-4
@@ -441,6 +443,6 @@ in the following table.
        patched RTL would fail.
      - minor
      - A gate in the reset term of each register bit that the clear resets.
-       The planned size is about 200 cells plus hold cells (est.).
+       The plan puts the size at about 200 cells plus hold cells.
      - ``jpb_eco1`` sign-off: equivalence, ``cells_added`` goal
      - passes, jpb_eco1 sign-off of top-route-13-eco1: equiv 6 of 6, 225 cells added (goal at most 225)

@@ -143,14 +143,14 @@ handoff`` runs ahead of sign-off.
 
 The SDC of each level and mode in ``constraints/`` counts every port budget
 from the mean clock arrival at the block's registers (section 3).  It asks
-the sign-off command's helper for the register nearest that mean while it
+the sign-off command's function for the register nearest that mean while it
 is read, so it can be read only where that command is installed.  The
 hand-off SDC is the same file resolved against the final database at one
 corner.  ``flow/handoff/handoff_sdc.tcl`` reads the committed SDC as
 sign-off does and writes it out again in plain SDC, with these changes:
 
 - Loops and variables are unrolled, and no file is sourced.
-- The register that the helper picked is named by ``-reference_pin``.
+- The register that the function picked is named by ``-reference_pin``.
 - Every comment is kept, and each path exception also carries the comment
   above it as its ``-comment``.
 - ``set_propagated_clock [all_clocks]`` is added for the routed tree.
@@ -413,7 +413,8 @@ longer chain 31 shifts one bit later and may invert.
 ---------------------------------
 
 The top's Liberty views of release 1.0 are wrong on every cfg_clk input.
-They give ``reg_req``, ``reg_we``, ``reg_addr*`` and ``reg_wdata*`` setup
+Written by release 1.0's view scripts from the top database of the clean
+run top-route-13, they give ``reg_req``, ``reg_we``, ``reg_addr*`` and ``reg_wdata*`` setup
 arcs of 8,758.9 to 8,949.4 ps at SS (8,742.7 to 8,859.0 ps at FF) and
 ``scan_in[31]`` 9,088.5 to 9,161.2 ps, where the block needs 8.9 to 199.4 ps
 and 338.5 to 411.2 ps.  Against the 5 ns budget of the register port an
@@ -429,7 +430,8 @@ which had no port load; it also left the output pins with the 3.7 to
 23.3 fF of pin capacitance that the model writer gives them, which the
 integrator's timer adds to the port's load before the table is looked up.
 Against the top's own timing (``make check-top-views-fault``, which writes
-the views again with release 1.0's scripts) the ``scan_out[30:0]`` setup
+the views again with release 1.0's scripts; figures of the clean run
+top-route-14) the ``scan_out[30:0]`` setup
 arcs read up to 5.1 ps optimistic at SS and 7.2 ps at TT, ``scan_out[31]``
 8.5 and 9.8 ps, and the hold arcs of both 16.5 and 14.7 ps pessimistic at
 FF.  The views of this commit's flow read the parasitics again at every

@@ -8,15 +8,16 @@ clean run top-route-13: ``make signoff`` from an empty build folder at
 51454cc, whose inputs of the build equal 932a9eb's (2 h 23 min at 8
 threads, SIGNOFF PASS ``jpb_lane`` with 28 checks and ``jpb`` with 29, every
 project script passed, ``signoff: every step passed``). Its top database
-equals the one the review rebuilt from 932a9eb: setup +13.884 ps, hold
+has the figures of top-route-12, the clean run of 932a9eb: setup +13.884 ps, hold
 +15.006 ps, wire length 253,619 um, power 166.28 mW.
 
 1. The edit
 ===========
 
 ``flow/eco1/edit.py`` finds every object by name in the database and adds
-213 cells; every cell of the release stays where it is (LOCKED through the
-legalisation). Synthesis encodes the cfg side's request sequence one-hot
+213 cells; every cell of the release stays where it is: it is LOCKED
+through each legalisation and set back to PLACED after it, so the final
+database holds it PLACED; sign-off's frozen check counts 0 cells moved. Synthesis encodes the cfg side's request sequence one-hot
 (``state[0]`` COPY, ``state[1]`` WAIT, ``state[2]`` IDLE, ``state[3]``
 DRAIN), in the release and in the patched copy alike.
 
@@ -25,7 +26,7 @@ DRAIN), in the release and in the patched copy alike.
    ==========================  =====  ==============================================
    cell                        count  use
    ==========================  =====  ==============================================
-   AND2x2_ASAP7_75t_R          175    171 counter and sum bits, three in the cfg logic
+   AND2x2_ASAP7_75t_R          175    171 counter and sum bits, four in the cfg logic
    OR2x2_ASAP7_75t_R           7      five clock-gate enables, two in the cfg logic
    BUFx4_ASAP7_75t_R           11     clear to groups of at most 16 bit gates
    OR2x4_ASAP7_75t_R           1      clear (active low) root

@@ -568,7 +568,9 @@ copies.
 7.3 Results
 -----------
 
-Both sign-off runs passed the design check with "12 runs (at most 12)",
+Both sign-off runs were made on commit 575223e, whose patches, RTL,
+testbench, model and cases are those of release 1.1, and passed the design
+check with "12 runs (at most 12)",
 and every run passed in their bench checks.  The figures of both draws are
 given in the following table.
 

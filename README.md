@@ -44,9 +44,9 @@ make -j3 release               # the release bars on the same build
 make ci                        # the test command (about 10 min)
 ```
 
-The sign-off command compares the locked limits with `../shared/lock` when
-that folder lies beside the clone; elsewhere its lock check reads N/A
-("there is no ../shared/lock") and the run is judged without it. The
+The sign-off command compares the project's locked limits with the
+specification's lock when that lies beside the clone; elsewhere its lock
+check reads N/A and the run is judged without it. The
 release commit 932a9eb carries `runs/signoff.csv` of top-route-9, so a
 release run on a fresh clone of 932a9eb fails its record check unless
 `make signoff` has written the file first; release 1.1's commit holds its
@@ -85,7 +85,7 @@ specification, section 16). Release 1.0's RTL, tests, constraints and
 scripts are unchanged; the RTL, model, testbench and SDC changes are the
 patches in `eco/`, which `make eco-source` applies to a copy in
 `build/jpb_eco1/src`, and `flow/eco1/` edits release 1.0's routed top. The
-run record is `runs/jpb_eco1.rst`.
+run record is "ECO 1 on the routed top" in `runs/`.
 
 The run top-route-13-eco1 took release 1.0's final top from the clean run
 top-route-13 and ran, at 33199cc's inputs, the ECO stage (62 min at 8
@@ -107,7 +107,7 @@ command and the project's scripts on the ECO's top. The results:
   bench-eco1` passes all 13 runs, the twelve of release 1.0 unchanged.
   The sign-off command allows twelve runs, so `test=clear` runs the
   release's register sequence first, in place of `test=registers`
-  (runs/mutants.rst, section 7).
+  ("Testbench mutants at both levels", section 7).
 - Project scripts on the ECO's top: flat timing with release 1.0's lanes in both modes at SS and FF (setup +21.2 ps, hold +5.0 ps; release 1.0 +21.3 and +4.9 ps), every lane port group at or below flat through the lane's view; scan shift 32 chains intact
   (12,711 scan flops, chain 31 of 90 flops, as described in
   `jpb_eco1.scan.json`); four-state on the patched RTL and on the ECO's
@@ -210,7 +210,7 @@ so those timing figures are estimates.
 | mutants caught | >= 26 of 30, >= 14 of 20 control | default draw: top 30 of 30, 20 of 20; lane 30 of 30, 20 of 20. `--seed 2`: top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 | `signoff --only bench,mutants`, both seeds, 79a95bc (run record "Testbench mutants at both levels") | 30 of 30, 20 of 20; `--seed 2` 29 of 30, 19 of 20 |
 | coverage | >= 90% lines and branches | top 100% of 732 lines and 301 branches; lane 100% of 304 and 129 | `signoff --only bench,coverage`, 79a95bc | 100% of 739 lines and 306 branches |
 | lane setup and hold, both modes, SS/TT/FF | >= 0 | passed (+10.8 ps setup, +6.8 ps hold) | lane sign-off, top-route-12 (clean run of 932a9eb) | as release 1.0 |
-| top setup and hold | >= 0 | setup +13.9 ps at SS in func, +181.8 ps at TT, +272.2 ps at FF, +768.8 ps in shift at SS; hold +15.0 ps at FF | top sign-off, top-route-12 (clean run of 932a9eb) | setup +8.9 ps at SS in func, +194.1 ps at TT, +279.7 ps at FF, +735.2 ps in shift at SS; hold +15.0 ps at FF |
+| top setup and hold | >= 0 | setup +13.9 ps at SS in func, +193.3 ps at TT, +278.9 ps at FF, +768.8 ps in shift at SS; hold +15.0 ps at FF | top sign-off, top-route-12 (clean run of 932a9eb) | setup +8.9 ps at SS in func, +194.1 ps at TT, +279.7 ps at FF, +735.2 ps in shift at SS; hold +15.0 ps at FF |
 | top port skew | <= 62.5 ps | 45.2 ps at worst | top sign-off, top-route-12 | 45.2 ps |
 | top slew | <= 320 ps | no pin over in either mode at SS, TT or FF; worst 307.9 ps at SS (`_13350_/A2`) | top sign-off, top-route-12 | no pin over (sign-off electrical, 13 of 13) |
 | top routing, DRC, LVS | clean | clean (router converged to 0 violations, also after the hold cells) | top sign-off, top-route-12 | clean (every net routed again to 0 violations) |
@@ -222,7 +222,7 @@ so those timing figures are estimates.
 | top outline | keep-out of a fifth of each side, north-east | 311.232 x 211.680 um, keep-out empty below M5 | top-place-7 | as release 1.0 |
 | cells outside the approved list | 0 at every level | 0 in every netlist from synthesis to the final database, both levels | runs/cell_record.csv | 0 in the synthesised patched copy, the ECO stage and the final database |
 | SLVT share | <= 32% at each level | final: lane 6.9% of 13,564 cells; top 5.0% of 20,681; none sequential or in the clock tree at either level (top-route-12) | runs/cell_record.csv | top 5.0% of 20,906 cells |
-| total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | runs/cell_counts.rst | as release 1.0 |
+| total cells | about 112,000 | 54,627 (synthesis, WALKERS = 4) | "First synthesis: cell counts and recipe" (run record) | as release 1.0 |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.27%; top 1.46% at worst (sign-off, workload activity; estimates, typical-only SRAM views) | lane and top sign-off, top-route-12 | top 1.46% (estimate) |
 | scan shift, four-state | every chain intact, no unknown control output | lane 6 chains intact (2,384 scan flops); top 32 chains intact (12,710 scan flops); no unknown control output on RTL or the top's netlist; both levels' chains as in their scan chain descriptions (top-route-12) | `make scan-shift-* four-state-*` | top 32 chains intact (12,711 scan flops); no unknown control output on the patched RTL or the ECO's netlist |
 
