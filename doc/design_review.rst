@@ -435,7 +435,7 @@ in the following table.
        ``jpb_eco1`` gives the clear a crossing entry of its own that names
        the same registers and gates as its destinations.
      - ``jpb_eco1`` sign-off: slack at FF in both modes, crossings check
-     - passes, jpb_eco1 sign-off of top-route-13-eco1: hold +15.0 ps at FF in both modes, crossings 5 of 5
+     - passes, jpb_eco1 sign-off of top-route-13-eco1: hold +15.0 ps at FF in both modes, crossings 5 of 5; top-route-15 (9fc0899), with the clear's own entry: hold +15.0 ps at FF in both modes, crossings 6 of 6
    * - ECO1-4
      - ``core_reset_n`` also resets every other unit of the top and the
        lanes, so the planned single gate on the counters' reset net would

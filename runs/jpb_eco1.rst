@@ -139,25 +139,44 @@ reference register, reads as +8.9 ps.
 
 ``signoff run signoff/jpb_eco1.toml --release`` on the same build ended in
 SIGNOFF PASS (31 checks, the record among them). The table compares the
-ECO's top with release 1.0's, both from sign-off.
+ECO's top with release 1.0's, both from sign-off's figures in the single
+clean run top-route-15 (section 6). Release 1.0's column equals
+top-route-12's record, the clean run of 932a9eb (setup +13.884 ps, hold
++15.006 ps, wire length 253,619 um, power 166.28 mW), whose GDS
+top-route-13, -14 and -15 repeat byte for byte; the delay cells are counted
+by cell name (``HB*``) in each top's final netlist.
 
-.. table:: Release 1.0 (top-route-13) and release 1.1 (top-route-13-eco1)
+.. table:: Release 1.0 (top-route-12, as repeated in top-route-15) and release 1.1 (top-route-15)
 
    ==============================  ==============  ==============
    figure                          1.0             1.1
    ==============================  ==============  ==============
-   setup, func, SS / TT / FF (ps)  +13.9 / +193.3  +8.9 / +194.1
-                                   / +278.9        / +279.7
+   setup, func, SS (ps)            +13.9           +8.9
+   setup, func, TT (ps)            +193.3          +194.1
+   setup, func, FF (ps)            +278.9          +279.7
    setup, shift, SS (ps)           +768.8          +735.2
-   hold, FF, both modes (ps)       +15.0           +15.0
-   port skew (ps)                  45.2            45.2
-   placed cells                    20,681          20,906
-   cells added / moved / removed   -               225 / 0 / 0
-   nets with new wires             -               12,070
+   setup, shift, TT (ps)           +925.0          +902.9
+   setup, shift, FF (ps)           +996.9          +993.3
+   hold, func, SS (ps)             +35.6           +35.0
+   hold, func, TT (ps)             +22.1           +22.5
+   hold, func, FF (ps)             +15.0           +15.0
+   hold, shift, SS (ps)            +35.6           +35.0
+   hold, shift, TT (ps)            +22.1           +22.5
+   hold, shift, FF (ps)            +15.0           +15.0
    wire length (um)                253,619         257,026
-   DRC, LVS                        clean           clean
+   DRC violations                  0               0
    static IR drop (%)              1.46            1.46
    power at TT (mW)                166.28          166.29
+   placed cells                    20,681          20,906
+   cells added                     -               225
+   cells moved                     -               0
+   cells removed                   -               0
+   nets with new wires             -               12,070
+   delay (hold) cells, final       4,563           4,575
+   hold cells of the route stage   74              74 and 12 of
+                                                   the ECO
+   port skew (ps)                  45.2            45.2
+   DRC, LVS                        clean           clean
    flat timing setup / hold (ps)   +21.3 / +4.9    +21.2 / +5.0
    ==============================  ==============  ==============
 
@@ -183,7 +202,8 @@ release 1.0's byte for byte.
 Not run in top-route-13-eco1: a single ``make signoff`` from an empty
 build folder (the stages of release 1.0 came from top-route-13), and the
 comparison of release 1.1's views with its own timing; both ran in
-top-route-14 (section 5). Not run at all: gate-level simulation of the ECO
+top-route-14 (section 5), and in one ``make signoff`` of one commit in
+top-route-15 (section 6). Not run at all: gate-level simulation of the ECO
 netlist beyond sign-off's gatesim (24 of 24).
 
 Two runs here were disturbed by the build itself: the lane's views, which
@@ -219,7 +239,8 @@ no stage's stamp. ``make signoff`` again in the same clone and build
 folder at f2ba76b synthesised the patched copy (12,103 cells, as before),
 rebuilt nothing else, and ran every sign-off and project script in 1 h
 10 min, ending in ``signoff: every step passed``. This is not one run of
-one commit from an empty folder; that run, at f2ba76b, was not made.
+one commit from an empty folder; that run was made at 9fc0899 as
+top-route-15 (section 6).
 
 The layout is the one of top-route-13 and top-route-13-eco1: the GDS of
 the lane, of release 1.0's top and of the ECO's top are the same byte for
@@ -311,3 +332,72 @@ optimistic and 10 ps pessimistic):
    fast    scan_31  input      hold   +144.6   +146.2   -1.6
    fast    scan_31  output     hold   +383.8   +385.8   -2.0
    ======  =======  =========  =====  =======  =======  ==========
+
+6. Clean run top-route-15
+=========================
+
+9fc0899 gave the counter clear a crossing entry of its own in the sign-off
+configuration of ``jpb_eco1``, naming the five counters, their per-cycle
+sums and the five counter clock gates as its destinations, as the ECO's SDC
+crossing set does; it changes nothing else that the build reads. ``make
+signoff THREADS=8 RUN_NAME=top-route-15`` then ran once, in a fresh clone
+of 9fc0899 with an empty build folder, and ended in ``signoff: every step
+passed`` after 4 h 02 min 30 s (``/usr/bin/time -v``; 17.6 GB at most).
+The lane's final database was written 21 min in, release 1.0's top
+1 h 37 min in; the ECO stage took 50 min (the route of every net, as in
+section 2), the sign-off and project steps of all three levels 1 h 14 min.
+
+The layout is that of top-route-13, -14, -13-eco1 and -14-eco1: the GDS of
+the lane, release 1.0's top and the ECO's top are the same byte for byte
+(sha256 ``590bddcb...``, ``7ced701e...``, ``2cd86ebb...``), and so are the
+flow's final timing reports and the tables of the view checks. Sign-off's
+figures came out as in top-route-14, so ``runs/signoff.csv`` is unchanged;
+the cell record's rows name top-route-15 and 9fc0899. The crossings check
+of ``jpb_eco1`` passed 6 of 6, with the 176 crossings from
+``u_reg_cfg.clear_request`` taken by the clear's own entry.
+
+.. code-block:: text
+
+   SIGNOFF PASS jpb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jpb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat timing func slow: setup 21.3 ps, hold 25.0 ps, ...
+   PASS flat timing func fast: setup 242.1 ps, hold 4.9 ps, ...
+   PASS boundary: 22 lane port groups, view at or below flat (setup at slow, hold at fast)
+   scan-shift-lane: PASS 6 chains, 394 to 398 flops a chain, 2384 scan flops, 6 shifted intact, ...
+   scan-shift-top: PASS 32 chains, 89 to 441 flops a chain, 12710 scan flops, 32 shifted intact, ...
+   four-state-rtl: PASS checked 2400 core and 300 cfg cycles after reset, 1 s
+   four-state-top: PASS checked 2400 core and 300 cfg cycles after reset, 24 s
+   check-floorplan-final-fault: the check failed on the wire in the keep-out and the foreign enable, and passed the deep one, as expected
+   PASS hand-off SDC: 12 of 12 within 1 ps of sign-off, without warnings
+   PASS  crossings    6 of 6 items passed, 142 s
+   PASS  frozen       7 of 7 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  drc          3 of 3 items passed, 965 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS jpb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS flat timing func slow: setup 21.2 ps, hold 24.9 ps, ...
+   PASS flat timing func fast: setup 242.5 ps, hold 5.0 ps, ...
+   scan-shift-eco1: PASS 32 chains, 90 to 441 flops a chain, 12711 scan flops, 32 shifted intact, ...
+   four-state-rtl-eco1: PASS checked 2400 core and 300 cfg cycles after reset, 2 s
+   four-state-eco1: PASS checked 2400 core and 300 cfg cycles after reset, 26 s
+   check-floorplan-final-eco1-fault: the check failed on the wire in the keep-out, as expected
+   PASS hand-off SDC: 6 of 6 within 1 ps of sign-off, without warnings
+   PASS top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   FAIL top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   check-top-views-fault: the check failed on the views of release 1.0, as expected
+   PASS top-views: 45 figures of the top's port groups, view within +1 and -10 ps of the top's own timing (slow, typ, fast)
+   signoff: every step passed
+
+The release bars ran on the same build at 4 threads each (``make
+release-lane``, ``release-top``, ``release-eco1``), each started as
+``make signoff`` printed that level's verdict, beside its later steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS jpb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (9 min 13 s)
+   SIGNOFF PASS jpb: 30 passed; not applicable: frozen, antenna, rebuilt, faults                  (25 min 43 s)
+   SIGNOFF PASS jpb_eco1: 31 passed; not applicable: antenna, rebuilt, faults                     (32 min 15 s)
+
+Release 1.1 is the commit that adds this run's records to 9fc0899; between
+the two only documents and records change (``runs/``, ``doc/``,
+``README.md``), no input of the build.

@@ -39,3 +39,6 @@ top-route-13-eco1,jpb_eco1,GDS (own extraction; every net routed again; first fo
 lane of top-route-14,jpb_lane,GDS (own extraction; make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13),+10.0,0,+6.8,0,0,5431,b54a677 and f2ba76b
 top-route-14,jpb,GDS (own extraction; make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13),+2.0,0,+15.0,0,0,44555,b54a677 and f2ba76b
 top-route-14-eco1,jpb_eco1,GDS (own extraction; ECO stage from an empty build folder; same GDS as top-route-13-eco1; release 1.1),-1.4,-1.4,+15.0,,0,44575,b54a677 and f2ba76b
+lane of top-route-15,jpb_lane,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13 and -14),+10.0,0,+6.8,0,0,5431,9fc0899
+top-route-15,jpb,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13 and -14),+2.0,0,+15.0,0,0,44555,9fc0899
+top-route-15-eco1,jpb_eco1,GDS (own extraction; ECO stage in the same make signoff; sign-off PASS; same GDS as top-route-13-eco1 and -14-eco1; release 1.1),-1.4,-1.4,+15.0,,0,44575,9fc0899

@@ -20,26 +20,28 @@ depends on one.
 | release | commit | run | verdicts |
 |---|---|---|---|
 | 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
-| 1.1 (ECO 1) | b4b4a44 | top-route-14: `make signoff THREADS=8` in a fresh clone of b54a677 with an empty build folder built all three levels to GDS, views and hand-off in 2 h 43 min and stopped at the ECO's cell record, whose netlist make had not been asked to build; f2ba76b fixed that order (it changes only `Makefile` and `flow/eco1/eco1.mk`, no stamp of any stage), and `make signoff` again on the same build at f2ba76b built the ECO's netlist and ran every sign-off and project script (1 h 10 min; 3 h 53 min in all); then the release bars on the same build; the release commit adds only this run's records (`git diff f2ba76b b4b4a44` touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
+| 1.1 (ECO 1) | the records commit of top-route-15 (named in the paragraph below) | top-route-15: one `make signoff THREADS=8 RUN_NAME=top-route-15` in a fresh clone of 9fc0899 with an empty build folder: every level to GDS, the ECO stage, views and hand-off, then every sign-off and project script, 4 h 02 min; then the release bars on the same build. The release commit adds only documents and this run's records to 9fc0899 (`git diff 9fc0899 <release>` touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
 
 Commit 33199cc first carried release 1.1's ECO, signed off on the build of
-top-route-13 without a run from an empty folder and with the check of the
-top's views open. b54a677 fixed the tops' clock-to-output tables, and
-top-route-14 built every level from an empty folder. It is not the single
-`make signoff` at one commit that the specification's release rule asks
-for: that run stopped after the layout, and its sign-off steps ran in a
-second `make signoff` at f2ba76b on the same build. A single run at
-f2ba76b (about 3 h 50 min at 8 threads) has not been made.
+top-route-13 without a run from an empty folder. b54a677 fixed the tops'
+clock-to-output tables; top-route-14 built every level from an empty
+folder at b54a677 but stopped at the ECO's cell record, and its sign-off
+steps ran in a second `make signoff` at f2ba76b on the same build (commit
+b4b4a44 holds its records). 9fc0899 gave the counter clear its own
+crossing entry in the ECO's sign-off configuration, and top-route-15 is the
+single `make signoff` of that one commit from an empty build folder (run
+record of ECO 1, section 6). The GDS of all three levels is the same byte
+for byte in top-route-13, -14 and -15.
 
-The commit after b4b4a44 names it in this table and changes no input of
-the build (`git diff b4b4a44 HEAD` touches only this file).
+Release 1.1 is the commit that holds top-route-15's records (the README
+names it in the commit after it, which changes only this file).
 
 To rebuild and check a release, a user runs, in a clone with an empty
 `build/`:
 
 ```
 git checkout <commit>          # 932a9eb for release 1.0, the commit above for 1.1
-make signoff RUN_NAME=<name>   # every level to GDS, hand-off, sign-off and project scripts (about 3 h 50 min at 8 threads)
+make signoff RUN_NAME=<name>   # every level to GDS, hand-off, sign-off and project scripts (about 4 h at 8 threads; 4 h 02 min in top-route-15)
 make -j3 release               # the release bars on the same build
 make ci                        # the test command (about 10 min)
 ```
@@ -134,9 +136,9 @@ every point and indexes each table by load plus pin capacitance. The
 lane's views keep release 1.0's measurement and stay the same byte for
 byte (open items).
 
-The sign-off figures of the ECO's top in top-route-14 equal those of
-top-route-13-eco1 above, since the layout is the same (GDS of every level
-byte for byte; route record of ECO 1, section 5).
+The sign-off figures of the ECO's top in top-route-14 and top-route-15
+equal those of top-route-13-eco1 above, since the layout is the same (GDS
+of every level byte for byte; run record of ECO 1, sections 5 and 6).
 
 ## Open items and known weaknesses
 
@@ -203,7 +205,7 @@ top where ECO 1 changed it ("as release 1.0" for the lane and for figures
 that the ECO does not touch). Paths through the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
-| target | specification | measured | run, commit | release 1.1 (`jpb_eco1`, top-route-13-eco1 and top-route-14, one layout) |
+| target | specification | measured | run, commit | release 1.1 (`jpb_eco1`, top-route-13-eco1, -14 and -15, one layout) |
 |---|---|---|---|---|
 | sustained rate, workload run | >= 1.0 probe per cycle, 100,352 probes | 1.0000 probes and 1.00000 results per cycle, backlog growth 0 | bench `test=workload`, e8142fd | as release 1.0 |
 | testbench runs | all pass | 12 of 12 pass on RTL with the timing and offer checks; on the lane's gate netlist before them | `signoff` bench, 79a95bc; gatesim, lane-route-2 | 12 of 12 on the patched RTL (`test=clear` with the register sequence); 13 of 13 by `make bench-eco1` |
