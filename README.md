@@ -279,24 +279,14 @@ CI.
 | `make check-top-views`, `make check-top-views-fault`, `make check-top-views-eco1` | the top's Liberty views against the routed top's own timing by port group (at most 1 ps optimistic, 10 ps pessimistic); the check on release 1.0's views, which must fail; the same check on release 1.1's top |
 
 CI runs `.ci/run` on a clean checkout with an empty home folder. The script
-installs make and Python 3 when they are missing and calls `make ci`. With
-ECO 1's function checks and early check, `.ci/run` took 15 min 3 s at 8
-threads on commit 2330a19 (`/usr/bin/time -v`, a fresh clone with an empty
-home and build folder, run at a lower priority beside the ECO's detailed
-route at 8 threads), and 7 min 31 s on commit 8e842c6 in the same way with
-no other job running; on commit b54a677 it took 7 min 49 s on 7 cores
-beside the clean run top-route-14 (`ci: 8 passed, 0 failed`), and 8 min
-14 s on commit a236e41 with no other job running. The figures below are from earlier commits. CI
-took 13 min at 8 threads on commit d09aa4b (12 min 54 s by `/usr/bin/time
--v`, from a fresh clone with an empty build folder, 24 December 2026). Other
-jobs shared the 15-CPU machine during that run, mutant runs of the sign-off
-command among them, and the one-minute load average was 17.5 in the median
-and 23.8 at most, about 3.2 CPUs of it from CI itself. A run on commit 2d9c622 took 12 min 15 s at a median load of
-10.9, and one on commit 1a62af4 on a later machine of the same kind took
-7 min 34 s, beside the first half hour of a `make signoff`. On commit
-58aae91 it took 5 min 14 s, beside a detailed route at 8 threads. On commit 296c2fe
-(release 1.0's documents) it took 5 min 13 s from a fresh clone with an
-empty home folder and an empty build folder, with no other job running. The steps of the run on d09aa4b:
+installs make and Python 3 when they are missing and calls `make ci`. On
+commit b357082 (release 1.1's documents) `.ci/run` took 7 min 54 s at 8
+threads (`/usr/bin/time -v`, a fresh clone with an empty home and build
+folder, no other job running; `ci: 8 passed, 0 failed`), and 8 min 14 s on
+commit a236e41 in the same way. Earlier runs beside other jobs took 7 min
+49 s (b54a677, beside a clean run), 15 min 3 s (2330a19, beside the ECO's
+detailed route) and up to 13 min (d09aa4b, at a median load of 17.5 on the
+15 CPUs). The steps of the run on d09aa4b, before ECO 1 added the function checks of `jpb_eco1` and its early check:
 
 | step of `make ci` | seconds |
 |---|---|
