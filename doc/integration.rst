@@ -126,6 +126,11 @@ script are placed in ``build/handoff/`` itself.
 Timing through the memories rests on typical-only macro views with a 10%
 derate, so the Liberty figures of paths through them are estimates.
 
+The reorder buffer reads an entry in the cycle in which it may be written,
+and needs ``fakeregfile_128x64`` to return the old or the new word then.  A
+macro or gate-level model that returns unknown or mixed bits on that
+collision makes the block send wrong results.
+
 5.1 Parasitics
 --------------
 

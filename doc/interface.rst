@@ -108,9 +108,10 @@ result is found as follows.
    nodes.  The first node whose build key equals the probe key gives a hit
    with that node's build row id.  If no node matches, the result is a miss.
 
-A probe whose bucket has never been written since reset, or whose directory
-word breaks the rule on the mid-chain pointer, has an undefined hit and build
-row id, but still exactly one result beat with its own probe row id.
+A probe whose bucket has not been written since the last core reset, or
+whose directory word breaks the rule on the mid-chain pointer, has an
+undefined hit and build row id, but still exactly one result beat with its
+own probe row id.
 
 2.3 Load barrier
 ----------------
@@ -135,7 +136,8 @@ others:
   domain after either reset;
 * while 1,024 probes are in flight (accepted, result not yet sent);
 * while a load beat waits at the barrier;
-* for a probe beat, while every lane is disabled;
+* for a probe beat, while every lane is disabled (load and reserved beats are
+  still taken);
 * while the lanes' dispatch inputs are full.
 
 With the result stream always ready, the block accepts one probe per cycle
@@ -200,8 +202,9 @@ read 0.
    0x001    QUEUE_THRESHOLD   RW      8         [7:0] queue level for queued-work steals
    0x002    CHAIN_THRESHOLD   RW      4         [10:0] nodes past the midpoint for splits
    0x003    COUNTER_CLEAR     WO      -         [0] write 1 to clear the counters (added in release 1.1, ECO 1)
-   0x010    STATUS            RO      -         [3:0] lane idle, [4] table loaded,
-                                                [26:16] probes in flight
+   0x010    STATUS            RO      -         [3:0] lane idle, [4] table loaded (a load
+                                                beat has been written to the tables since
+                                                core reset), [26:16] probes in flight
    0x011    PROBE_COUNT       RO      0         probes accepted since core reset or the last counter clear
    0x012    RESULT_COUNT      RO      0         results sent since core reset or the last counter clear
    0x013    STEAL_COUNT       RO      0         donations delivered since core reset or the last counter clear
@@ -514,16 +517,16 @@ register at the pin: inputs are captured and outputs are launched by flops on
 
 .. table:: Lane ports
 
-   ====================  =====  =====  ==============================================
+   ====================  =====  =====  ======================================================
    port                  dir    width  function
-   ====================  =====  =====  ==============================================
+   ====================  =====  =====  ======================================================
    core_clk              in     1      core clock
    core_rst_n            in     1      synchronous reset from the top, low
    dsp_valid             in     1      dispatch beat valid
    dsp_kind              in     2      beat kind (probe, directory, node)
    dsp_id                in     10     tag of a probe, table index of a load beat
    dsp_data              in     64     probe: [31:0] key, [51:32] row id; load: word
-   dsp_ready             out    1      room for eight more beats
+   dsp_ready             out    1      room for the beat of the previous cycle and seven more
    stl_req               out    1      steal request, one-cycle pulse
    stl_in_valid          in     1      donated work arrives
    stl_in_work           in     94     donated work record
@@ -551,7 +554,7 @@ register at the pin: inputs are captured and outputs are launched by flops on
    scan_en               in     1      scan shift enable
    scan_in               in     6      scan chain inputs
    scan_out              out    6      scan chain outputs
-   ====================  =====  =====  ==============================================
+   ====================  =====  =====  ======================================================
 
 The work record (``stl_in_work``, ``stl_don_work``) is, from the most
 significant bit: second-half flag (1), tag (10), key (32), probe row id (20),
@@ -561,10 +564,12 @@ head pointer (10), mid-chain pointer (10), length (11).
 ------------
 
 The top sends a beat, with ``dsp_valid`` = 1 for one cycle, only while the
-value of ``dsp_ready`` that it last registered is 1.  The lane keeps
-``dsp_ready`` at 1 only while it can take at least eight more beats, which
-covers every beat that can be on the way after the lane lowers it.  Load
-beats are written straight into the directory or a node bank and never wait.
+value of ``dsp_ready`` that it last registered is 1.  The lane sets
+``dsp_ready`` to 1 only when it can take the beat on its dispatch inputs in
+the previous cycle and seven more, so at most six beats may still arrive from
+the first cycle in which ``dsp_ready`` is 0.  The top's dispatch path brings
+at most four.  Load beats are written straight into the directory or a node
+bank and never wait.
 
 7.2 Results
 -----------
@@ -587,7 +592,10 @@ A lane advertises ``sts_offer_entry`` when both ready-slot entries are full
 and its queue level is at least max(``ctl_queue_threshold``, 1).  It
 advertises ``sts_offer_split`` when a walker on a whole (not second-half) walk
 of length L, having issued i node reads, has i + 4 <= floor(L / 2) and
-L - floor(L / 2) >= max(``ctl_chain_threshold``, 1).
+L - floor(L / 2) >= max(``ctl_chain_threshold``, 1).  The flag is
+registered, so it shows the walkers of the cycle before, with i the reads
+that a walker issued before that cycle.  A walker may be left out in the
+cycle of its first read.
 
 The steal arbiter at the top registers a grant one cycle after the thief's
 ``stl_req``.  It chooses a victim other than the thief that is not already
@@ -599,11 +607,12 @@ the next cycle launches either a donation or a no-work reply.
 * For an entry grant, the victim donates its younger ready-slot entry, or the
   only one left.  With none left it replies no-work.
 * For a split grant, the victim takes its lowest-numbered walker on a whole
-  walk that has not yet issued the read of node m = floor(L / 2).  That walker
-  stops after node m - 1 and reports its result as the first half.  The
-  donation is the second half: tag, key and row id of the probe, head = the
-  mid-chain pointer, length L - m, second-half flag 1.  With no such walker the
-  victim replies no-work.
+  walk that has issued fewer than m = floor(L / 2) node reads before the
+  cycle in which the victim's ``stl_grant`` flop holds 1.  A walker in the
+  cycle of its first read may be passed over.  That walker stops after node
+  m - 1 and reports its result as the first half.  The donation is the second
+  half: tag, key and row id of the probe, head = the mid-chain pointer, length
+  L - m, second-half flag 1.  With no such walker the victim replies no-work.
 
 The top registers the donation or reply in its crossbar and delivers it to
 the thief in the next cycle.  Without contention a steal completes, with the
