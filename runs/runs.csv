@@ -42,3 +42,6 @@ top-route-14-eco1,jpb_eco1,GDS (own extraction; ECO stage from an empty build fo
 lane of top-route-15,jpb_lane,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13 and -14),+10.0,0,+6.8,0,0,5431,9fc0899
 top-route-15,jpb,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-13 and -14),+2.0,0,+15.0,0,0,44555,9fc0899
 top-route-15-eco1,jpb_eco1,GDS (own extraction; ECO stage in the same make signoff; sign-off PASS; same GDS as top-route-13-eco1 and -14-eco1; release 1.1),-1.4,-1.4,+15.0,,0,44575,9fc0899
+lane of top-route-16,jpb_lane,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-15),+10.0,0,+6.8,0,0,5431,d34d90f
+top-route-16,jpb,GDS (own extraction; one make signoff from an empty build folder; sign-off PASS; same GDS as top-route-15),+2.0,0,+15.0,0,0,44555,d34d90f
+top-route-16-eco1,jpb_eco1,GDS (own extraction; ECO stage in the same make signoff; sign-off PASS; same GDS as top-route-15-eco1; release 1.2),-1.4,-1.4,+15.0,,0,44575,d34d90f
