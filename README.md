@@ -21,7 +21,7 @@ depends on one.
 |---|---|---|---|
 | 1.0 | 932a9eb | top-route-12: `make signoff` from a clean clone with an empty build folder, 2 h 51 min at 8 threads; again top-route-13: the same from commit 51454cc, whose build inputs equal 932a9eb's (`git diff 932a9eb 51454cc` touches only documents, records and the locked limits of ECO 1), 2 h 23 min | SIGNOFF PASS `jpb_lane` (28 checks) and `jpb` (29 checks) in both runs, every project script passed (`signoff: every step passed`); release bars of top-route-12: `jpb_lane` PASS (29), `jpb` PASS (30) |
 | 1.1 (ECO 1) | 3cebf41 | top-route-15: one `make signoff THREADS=8 RUN_NAME=top-route-15` in a fresh clone of 9fc0899 with an empty build folder: every level to GDS, the ECO stage, views and hand-off, then every sign-off and project script, 4 h 02 min; then the release bars on the same build. The release commit adds only documents and this run's records to 9fc0899 (`git diff 9fc0899 3cebf41` touches no input of the build) | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`, every project script on both tops among them; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31) |
-| 1.2 (documents) | see below | top-route-16: one `make signoff THREADS=8 RUN_NAME=top-route-16` in a fresh clone of d34d90f with an empty build folder, 4 h 01 min; then the release bars on the same build. d34d90f changes only documents against release 1.1: the interface (sections 2.2, 2.4, 4.2, 7, 7.1 and 7.3) and the integration notes (section 5); RTL, tests, constraints, flow and sign-off configurations are release 1.1's | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31); the GDS of every level is top-route-15's byte for byte |
+| 1.2 (documents) | 7e70f79 | top-route-16: one `make signoff THREADS=8 RUN_NAME=top-route-16` in a fresh clone of d34d90f with an empty build folder, 4 h 01 min; then the release bars on the same build. d34d90f changes only documents against release 1.1: the interface (sections 2.2, 2.4, 4.2, 7, 7.1 and 7.3) and the integration notes (section 5); RTL, tests, constraints, flow and sign-off configurations are release 1.1's | SIGNOFF PASS `jpb_lane` (28 checks), `jpb` (29 checks) and `jpb_eco1` (30 checks), and `signoff: every step passed`; release bars on the same build: `jpb_lane` PASS (29), `jpb` PASS (30), `jpb_eco1` PASS (31); the GDS of every level is top-route-15's byte for byte |
 
 Commit 33199cc first carried release 1.1's ECO, signed off on the build of
 top-route-13 without a run from an empty folder. b54a677 fixed the tops'
@@ -40,7 +40,7 @@ Release 1.2 corrects the interface and the integration notes (commit
 d34d90f; `git diff 3cebf41 d34d90f` touches only `README.md` and `doc/`),
 and top-route-16 is the single `make signoff` of d34d90f from an empty
 build folder. The release commit adds that run's records (`runs/`) and
-this file's rows to d34d90f.
+this file's rows to d34d90f; release 1.2 is commit 7e70f79.
 
 To rebuild and check a release, a user runs, in a clone with an empty
 `build/`:
